@@ -52,7 +52,10 @@ used in place of the synchronized reset.
 A pixel FIFO is reset as a whole. It is held in reset while either
 ``pixN_rst_n`` or ``rst_n`` is low, and the write side accepts beats again only
 after the read side has left reset too. A beat that arrives while the port is in
-reset, or before it is ready again, is discarded and not counted. The partition
+reset is discarded and not counted. A beat in the window between the release
+and the port being ready again may be taken or discarded; the outcome is free,
+because such a beat belongs to a line that started before the port was ready,
+and that line is dropped in either case. The partition
 is told of every FIFO reset (``inQ_abort``), closes the port's open frame as
 broken and ignores the port's lines until the next frame start.
 
@@ -129,7 +132,8 @@ missing (see the header entry), so later rows keep their tile indices.
 
 If the first line of a frame breaks the length rules, W is unknown. The frame is
 then closed as broken at once, and the port ignores lines until the next
-``frame_start``.
+``frame_start``. That line counts in LINES_DROPPED and the frame in
+FRAMES_BROKEN, and no row counts in ROWS_SKIPPED.
 
 Frame markers act even on a dropped line. A ``frame_start`` while a frame is
 open first closes the open frame as broken (its partial tile row is skipped),
@@ -140,14 +144,19 @@ skipped, if it was closed by a new ``frame_start`` or by a FIFO reset, or if the
 spine found a limit passed (below). FRAMES_BROKEN counts the frames that the
 partition closes as broken.
 
-Each port has an ordered store for its frame events. A stall of the memory side
+Each port has an ordered store of eight entries for its frame events. A stall of the memory side
 fills the payload queue and both strip halves, and the lines that keep arriving
 are dropped, so their rows are skipped. Consecutive skipped rows are merged into
-one event, so a stall of any length takes a bounded number of entries, and room
-for the open frame's frame end is always kept. A frame start that finds fewer
+one event of up to 1,023 rows (a longer run starts a new entry), so a stall of
+any length takes a bounded number of entries, and room for the open frame's
+frame end is always kept. When a skipped row can neither merge nor take an entry
+without using that room, the frame is closed as broken there and the port ignores
+lines until the next ``frame_start``. A frame start that finds fewer
 than three free entries is refused: that whole frame is dropped, FRAMES_DROPPED
-goes up by one, and the port ignores lines until the next ``frame_start``. A
-refused frame writes nothing, not even headers.
+goes up by one, and the port ignores lines until the next ``frame_start``. A refused frame writes nothing, not even headers, and changes neither
+FRAMES_N nor PORT_STATUS_N. Which frame start finds the store full depends on
+the block's timing, so a testbench checks only that refused frames are counted
+and leave no trace in memory.
 
 Tile format
 -----------
@@ -247,7 +256,7 @@ written, and neither is its header entry. A header entry whose index is not belo
 the header size is not written, whatever its tile. In both cases the frame is
 closed as broken at that tile: its last partial header beat is written, the rest
 of its tiles and entries are not written, and each tile not written counts in
-TILES_DROPPED. The frame's status records which limit was passed.
+TILES_DROPPED, a missing tile of a skipped row included. The frame's status records which limit was passed.
 
 AXI writes
 ----------
@@ -304,7 +313,8 @@ must answer writes of one ID in order, as AXI requires. A manager keeps at most
 
 A frame is *complete* when every write of the frame has been answered. Its port's
 FRAMES counter then goes up by one and PORT_STATUS is updated, with the write
-error flag set if any of the frame's writes was answered with an error. A
+error flag set if any of the frame's writes was answered with an error. The
+frames of one port complete in frame order, a frame without writes too. A
 complete frame's data and headers are in memory. Closing a frame at the ports is
 not completion.
 
@@ -409,7 +419,7 @@ context, and only COMMIT makes them active.
      - COMMIT
      - WO
      - writing ``n`` in bits 4 .. 0 copies the six stage fields into context n
-       as one set; reads return 0
+       as one set; bits 31 .. 5 are ignored; reads return 0
    * - 0x10 + 4N
      - FRAMES_N
      - RO
@@ -432,8 +442,9 @@ context, and only COMMIT makes them active.
      - RO
      - writes of manager M awaiting a response
 
-Counters stop at 0xFFFF_FFFF, FRAMES_N aside. Every address not listed is
-unmapped. A write to a read-only register returns status 1.
+Counters stop at 0xFFFF_FFFF, FRAMES_N aside, and are cleared only by
+``rst_n``. Every address not listed is unmapped. A write to a read-only register
+returns status 1.
 
 Order at one register or context: a register read that meets a counter's update
 returns the value from before or after it. A COMMIT to context n and a frame
@@ -488,7 +499,9 @@ Port q (0 or 1) of partition k is pixel port 2k + q.
      - RO
      - [0] frame open, [2:1] channel, [15:8] tiles a row (W/16, 0 if unknown)
 
-Counters stop at 0xFFFF_FFFF and are cleared only by ``rst_n``.
+Counters stop at 0xFFFF_FFFF and are cleared only by ``rst_n``. The spine
+decodes this map for every partition: it answers an unmapped address, or a write
+to a read-only register, with status 1 itself and sends nothing on ``reg_``.
 
 Test ports
 ----------
@@ -567,6 +580,5 @@ ports of a partition is free.
 
 ``reg_valid`` carries one request a cycle at most, and the spine sends the next
 one only after ``reg_rvalid`` has answered the last. Every request, a write too,
-is answered by one ``reg_rvalid`` pulse, with the read data or 0. The spine
-answers unmapped partition addresses itself, so the partition sees only mapped
-ones.
+is answered by one ``reg_rvalid`` pulse, with the read data or 0. The
+partition therefore sees only mapped addresses, and writes only to SCRATCH.
