@@ -1,0 +1,202 @@
+Attock-TWE design review
+========================
+
+The plan was reviewed against the requirements by reading, before design work
+started. Each case was worked through the plan by hand, with its budgets
+recomputed, and nothing was run. Cases O1 to O5 concern ordinary operation, L1
+to L5 limits, errors and mode changes, and B1 to B5 budgets. Cases S1 to S6
+came from a second reading of the plan. The plan and the interface
+specification were changed as the table says, and the last column names the
+testbench run (``+test=NAME``) or other check planned to cover each case. Later
+changes to the architecture are reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - cover
+   * - O1
+     - With flops on both sides of the boundary, a ready signal on ``tile_``
+       and ``beat_`` reaches the partition two cycles late, and beats sent in
+       the meantime are lost. Waiting for a fresh ready before each beat gives
+       0.25 beats a cycle, less than the 0.31 that raw data needs.
+     - high
+     - Both interfaces use credits. The spine keeps a receive FIFO for each
+       partition, sized to the credit loop (16 beats, 8 descriptors).
+     - ``+test=stall`` with AXI back-pressure on raw data, and an RTL
+       assertion that no receive FIFO overflows
+   * - O2
+     - The kit's macro models OR a write into the old word, so a bank
+       rewritten every other tile row reads back two lines ORed together. The
+       register file model also has single-port pins unlike its LEF and
+       Liberty view.
+     - high
+     - The SRAM wrappers use our own models, which overwrite, start unknown
+       and have the Liberty pins. The sign-off configuration names them.
+     - ``+test=workload`` and ``+test=random`` from an unknown start, each
+       bank rewritten over many tile rows
+   * - O3
+     - At 0.17 writes a cycle, 16 outstanding writes keep up only while
+       responses return within about 92 cycles.
+     - medium
+     - A manager counts outstanding writes up to 64, which covers 370 cycles.
+       Writes are never retried, so a count is enough.
+     - ``+test=workload`` with 200 cycles of memory latency reaching the goal
+   * - O4
+     - The goal of 18.0 pixels a cycle fails below six lanes. Four lanes peak
+       at 16, and five leave under 1% of margin.
+     - medium
+     - ``LANES`` is still set from the first synthesis run, nearest 66,000
+       cells a partition. The goal and the blanking rule are restated if it
+       comes out below six.
+     - ``+test=workload``, ``FIGURE pixels_per_cycle`` against the goal
+   * - O5
+     - With the address units in the middle of the spine, the round trip from
+       a north partition took exactly six cycles, so any added stage broke the
+       bound.
+     - medium
+     - The address units and their contexts sit at the north end beside the
+       managers.
+     - RTL assertion on the six-cycle bound, driven from all four partitions
+       in ``+test=workload``
+   * - L1
+     - A frame whose last tile row is dropped never closes, because the spine
+       learned of a frame end only from a flag on a tile. The header collector
+       kept its partial beat, and the next frame's entries landed in it.
+     - high
+     - The tile queue carries descriptors without beats for frame start,
+       skipped rows and frame end (with a broken flag), in order with the
+       tiles.
+     - ``+test=drops``, dropping the last tile row and the frame end line and
+       checking the headers of both frames
+   * - L2
+     - Resetting one side of a pixel FIFO moves only one Gray pointer. A
+       pointer going from 0111 to 0000 is sampled as a mix of bits, and a core
+       reset alone left the write pointer at 5, so five stale beats were
+       forwarded.
+     - high
+     - The FIFO is reset while either reset is low, in both domains at once,
+       and the write side waits for the read side's acknowledge after the
+       release.
+     - ``+test=resets``, each reset alone in mid-traffic at its minimum length
+       and in each cycle of a transfer between clocks
+   * - L3
+     - When the frame end line is dropped, its markers are lost too. The next
+       frame on another channel then has all its lines dropped as a channel
+       mismatch.
+     - high
+     - Frame markers act even on a dropped line, and a frame start on an open
+       frame closes the old frame as broken.
+     - ``+test=drops``, dropping the frame end line and then alternating
+       channels
+   * - L4
+     - A short line in mid-frame leaves the rest of its bank holding an older
+       line, which is encoded without any count.
+     - high
+     - The first line sets the frame's line length. A line of another length
+       is dropped and counted with the rest of its tile row, whose entries are
+       marked missing.
+     - ``+test=edge`` with one short line in mid-frame
+   * - L5
+     - Registering ``scan_en`` at the partition boundary delays it, so the
+       partition shifts in the capture cycle and captures in the first unload
+       cycles.
+     - medium
+     - ``scan_en`` and ``test_mode`` are never registered and are timed as
+       shift-mode paths. ``scan_en`` has a buffer tree of its own.
+     - scan shift simulation through all chains, with a capture cycle, at the
+       spine level
+   * - B1
+     - AXI and response outputs were said to miss 310 ps because their flops
+       are clocked at about 450 ps of insertion.
+     - none (rejected)
+     - Sign-off counts port budgets from the mean clock arrival at the port
+       registers, so insertion drops out. It also holds those registers within
+       30 ps of that mean on ASAP7, which an early clock branch for them would
+       break. The plan now says so.
+     - signoff timing (spine port budgets and clock check)
+   * - B2
+     - The strip banks do not fit as drawn. In a 280 x 187 um partition only
+       one 84 um bank fits in each port's half of the height, and eight in a
+       row with 14 um gaps leave no room for the lanes.
+     - medium
+     - Each port's banks stand in one row along the north or south core edge,
+       in facing pairs that share a 14 um pin channel (190 um a row). The logic
+       takes the east 90 um and the payload queue stands two by two at the
+       north-east.
+     - placement check at the first placement, before the outline is frozen
+   * - B3
+     - A 6 ps hold margin on partition inputs is less than what the flat run
+       adds. The partition's input hold constraint is fixed in its view, while
+       the flat run derates its capture clock path by 5% of at least 200 ps at
+       SS.
+     - medium
+     - The spine keeps a hold margin on partition inputs of 5% of the
+       partition's measured insertion plus 5 ps at each corner.
+     - flat timing with extracted parasitics, both modes, both corners
+   * - B4
+     - Same case as O4.
+     - medium
+     - As O4.
+     - As O4.
+   * - B5
+     - A staging path with no logic needs one flop a half for each staging
+       bit, 8,192 flops or about 27% of the cell area.
+     - medium
+     - One 4:1 selection is allowed before the staging flops, which leaves
+       about 270 ps for wire at SS. Staging sits between the bank rows.
+     - signoff timing of the bank-to-staging paths at SS
+   * - S1
+     - Header writes have no limit. A context for 1,920 x 1,080 (32,400 tiles)
+       has a raw-size payload buffer and 129,600 bytes of header. A
+       misconfigured camera sends 2,160 lines that compress to two beats a
+       tile, so the payload check never trips while the headers run past their
+       buffer. Zero-beat tiles and skipped rows use header space only.
+     - high
+     - Each context has a header size in entries, checked before every entry,
+       skipped rows included. Past it the entry is not written but counted, and
+       the frame closes as broken.
+     - ``+test=limits``
+   * - S2
+     - The partition cannot see a pixel-domain reset. After a FIFO reset in
+       the blanking between lines, the partition takes line 409 as line 401
+       and closes the frame as good.
+     - high
+     - The spine raises ``in0_abort`` or ``in1_abort``. The partition closes
+       the open frame as broken and ignores lines until the next frame start.
+     - ``+test=resets``, a pixel reset between two lines
+   * - S3
+     - Changing buffers between frames can split a frame's headers between two
+       settings, or load a 40-bit address of which only one 32-bit half is new
+       when a frame start falls between the two writes.
+     - high
+     - Stage registers become active as one set by a COMMIT write. A frame
+       copies its context at frame start and uses only that copy.
+     - ``+test=buffer_change``
+   * - S4
+     - A core reset during AXI writes breaks the protocol. A burst is left
+       open, and late responses make the outstanding count wrap.
+     - high
+     - The interface specification requires the memory side of both AXI ports
+       to be reset with ``rst_n``, discarding open writes and owed responses.
+       The rule is part of the reset rules.
+     - ``+test=resets``, a core reset in mid-burst
+   * - S5
+     - During a long stall of the memory side, frame and skipped-row events
+       have no bounded storage.
+     - high
+     - Each port has an ordered event store. It merges consecutive skipped rows
+       into one count, keeps room for the open frame's broken end, and refuses
+       whole new frames when full, counting them.
+     - ``+test=stall``
+   * - S6
+     - Nothing tells software when a frame is completely in memory.
+     - medium
+     - Each port writes with one AXI ID, answered in order. A frame's done,
+       broken and error status is published in FRAMES_N and PORT_STATUS_N only
+       when its last write is answered.
+     - ``+test=completion`` and ``+test=axi_errors``

@@ -1,0 +1,142 @@
+Attock-TWE integration notes
+============================
+
+Attock-TWE is delivered as one hard macro, ``twe_top``, which contains four
+placed copies of the hardened partition ``twe_partition``. It sits between the
+eight CSI-2 receivers and the NoC. Its ports and registers are given in the
+interface specification, and its floorplan and clocking in the plan.
+
+Clocks and resets
+-----------------
+
+The chip must provide the following clocks.
+
+=============================  ================  =========================
+clock                          functional rate   source
+=============================  ================  =========================
+``clk``                        1.45 GHz          core clock, also for AXI
+``pix0_clk`` to ``pix7_clk``   900 MHz           CSI-2 receiver of the port
+=============================  ================  =========================
+
+The pixel clocks may be asynchronous to each other and to ``clk``, and the
+block synchronizes all crossings itself. In functional use ``scan_en`` and
+``test_mode`` are tied low. For scan shift both are high and all clocks run at
+100 MHz.
+
+``rst_n`` resets the core and ``pixN_rst_n`` resets pixel port N. Both are
+active low and may be asserted asynchronously, and the block releases them
+through synchronizers inside it. Each must be held for at least the length given
+in the interface specification, section Clocks and resets, and ``clk`` and
+all pixel clocks must run while ``rst_n`` is low. A pixel reset may be applied
+on its own while the other ports run. It breaks the open frame of that port
+only.
+
+The I/O budgets that the block is built to are given in the plan, section
+Clocks, modes and resets. They count from the mean clock arrival at the block's
+port registers, so the chip sees the block's clock insertion only as the
+latency in its Liberty view.
+
+AXI ports and the NoC
+---------------------
+
+Each AXI4 manager has the write channels only, with 256-bit data, 40-bit
+addresses and a 4-bit ID that is the pixel port of the write. Manager 0
+carries ports 0 to 3 and manager 1 ports 4 to 7. The NoC must answer the writes
+of one ID in order, and should accept up to 64 outstanding writes a manager to
+keep the throughput at long response latencies.
+
+The memory side of both AXI ports must be reset with ``rst_n``. While
+``rst_n`` is low, the NoC interface must drop any write burst that is open and
+any response that is still owed, because the managers lose their count of
+outstanding writes and start again with none. Writes whose response had not
+arrived before the reset are lost, and software must treat the frames that were
+open as not written.
+
+Pins
+----
+
+The spine runs north to south in the middle of the die, and all pins of the
+block are on its north and south edges.
+
+==============  ====================================================
+edge            pins
+==============  ====================================================
+south, west     ``pix0_`` to ``pix3_``, each with its clock and reset
+south, east     ``pix4_`` to ``pix7_``, each with its clock and reset
+north, west     ``axi0_``
+north, middle   ``cmd_``, ``rsp_``, ``clk``, ``rst_n``, test pins
+north, east     ``axi1_``
+==============  ====================================================
+
+Programming a context
+---------------------
+
+Each pixel port has four address contexts, one for each virtual channel, and
+context ``4N + v`` serves port N, channel v. A context is set by writing its six
+stage registers in the spine (unit 4) and then its number to COMMIT, which makes
+the six values active as one set. The register map is in the interface
+specification, section Spine registers.
+
+As an example, this sets context 9 (port 2, channel 1) for 1,920 x 1,080 frames
+with a payload buffer of raw size at ``0x01_2000_0000`` (32,400 tiles of 128
+bytes, 4,147,200 bytes) and a header buffer of 32,400 entries at
+``0x01_1000_0000``. Every write packet is a header word and a data word, and an
+accepted write is answered with a status word equal to its header.
+
+=============  =============  ==========================
+header         data           register
+=============  =============  ==========================
+0x4400_0008    0x2000_0000    STAGE_PAYLOAD_LO
+0x4400_0009    0x0000_0001    STAGE_PAYLOAD_HI
+0x4400_000A    0x003F_4800    STAGE_PAYLOAD_SIZE
+0x4400_000B    0x1000_0000    STAGE_HEADER_LO
+0x4400_000C    0x0000_0001    STAGE_HEADER_HI
+0x4400_000D    0x0000_7E90    STAGE_HEADER_SIZE
+0x4400_000E    0x0000_0009    COMMIT
+=============  =============  ==========================
+
+A frame takes a copy of its context at its frame start and keeps it until it
+ends. To change buffers from one frame to the next, software commits the next
+set after the current frame has started, and the next frame then takes it. A
+context left at its reset values has sizes of zero, so a frame on it writes
+nothing and is reported broken.
+
+Completion
+----------
+
+A frame is complete when all its writes have been answered by the NoC.
+The spine then adds one to the port's FRAMES_N register and puts the frame's
+status (broken, write error, payload or header limit passed, channel) in
+PORT_STATUS_N. Only a complete frame is known to be in memory. A frame that has
+closed at the pixel port may still have writes outstanding.
+
+Software can poll FRAMES_N and then read PORT_STATUS_N. For port 2 the read
+packet for FRAMES_2 is the single word ``0x0400_0018``, and it is answered by a
+status word and then the count. PORT_STATUS_N holds the last complete frame
+only, so if FRAMES_N has moved by more than one since the last poll, the status
+of the frames in between is not kept. The partition counters (LINES_DROPPED,
+ROWS_SKIPPED, FRAMES_BROKEN, FRAMES_DROPPED) and TILES_DROPPED_N explain a
+broken frame.
+
+Hand-off views
+--------------
+
+The Makefile builds all these views from a clean checkout.
+
+=============  =========================  =====================================
+view           levels and corners         notes
+=============  =========================  =====================================
+GDS            spine and partition        the spine holds four partitions
+LEF            spine and partition        pins on the sides above
+Liberty        both levels, SS and FF     the partition's has its measured
+                                          clock insertion
+netlist        spine and partition        after routing
+SPEF           both levels, SS and FF     extracted parasitics
+SDC            both levels, func and      the partition's holds the budgets
+               shift                      from the spine's floorplan
+flat timing    both levels together       func and shift at SS and FF, with
+                                          extracted parasitics
+=============  =========================  =====================================
+
+The README's table of targets against measured results states how far the
+design is signed off.
