@@ -144,6 +144,34 @@ skipped, if it was closed by a new ``frame_start`` or by a FIFO reset, or if the
 spine found a limit passed (below). FRAMES_BROKEN counts the frames that the
 partition closes as broken.
 
+Counting rules
+~~~~~~~~~~~~~~
+
+The counters follow these rules, which settle the cases that the rules above
+leave open.
+
+* A line that starts with no frame open counts in LINES_DROPPED, including the
+  lines ignored after a frame was closed as broken.
+* Every line that starts in an open frame takes a line position, a dropped line
+  too, so tile rows and a partial last row are counted by position.
+* Lines after a dropped line in the same tile row are never counted, even when
+  they break a rule themselves, and a skipped row counts once.
+* A ``line_start`` before the ``line_end`` of a frame's first line makes that
+  first line one that broke the length rules.
+* When ``frame_start`` arrives while a line is open, the open line is dropped
+  first, then the frame is closed.
+* On a line over 2,048 pixels, ``line_end`` still ends the line and its
+  ``frame_end`` still acts.
+* A ``frame_end`` on a line of the wrong channel closes the frame, because
+  markers act on dropped lines. A port therefore carries one channel at a time.
+* FRAMES_N also counts frames that write nothing, such as a frame whose first
+  line broke the length rules.
+* A tile passes the payload limit when ``pointer + 32 x beats`` exceeds
+  ``payload_base + payload_size``. A payload that ends exactly at the end fits,
+  and tiles without beats never pass it. A missing tile can pass the header
+  limit. When one tile passes both limits, both status bits are set.
+* A run of more than 1,023 skipped rows is sent as several descriptors.
+
 Each port has an ordered store of eight entries for its frame events. A stall of the memory side
 fills the payload queue and both strip halves, and the lines that keep arriving
 are dropped, so their rows are skipped. Consecutive skipped rows are merged into
