@@ -144,6 +144,20 @@ skipped, if it was closed by a new ``frame_start`` or by a FIFO reset, or if the
 spine found a limit passed (below). FRAMES_BROKEN counts the frames that the
 partition closes as broken.
 
+Each port has an ordered store of eight entries for its frame events. A stall of the memory side
+fills the payload queue and both strip halves, and the lines that keep arriving
+are dropped, so their rows are skipped. Consecutive skipped rows are merged into
+one event of up to 1,023 rows (a longer run starts a new entry), so a stall of
+any length takes a bounded number of entries, and room for the open frame's
+frame end is always kept. When a skipped row can neither merge nor take an entry
+without using that room, the frame is closed as broken there and the port ignores
+lines until the next ``frame_start``. A frame start that finds fewer
+than three free entries is refused: that whole frame is dropped, FRAMES_DROPPED
+goes up by one, and the port ignores lines until the next ``frame_start``. A refused frame writes nothing, not even headers, and changes neither
+FRAMES_N nor PORT_STATUS_N. Which frame start finds the store full depends on
+the block's timing, so a testbench checks only that refused frames are counted
+and leave no trace in memory.
+
 Counting rules
 ~~~~~~~~~~~~~~
 
@@ -171,20 +185,6 @@ leave open.
   and tiles without beats never pass it. A missing tile can pass the header
   limit. When one tile passes both limits, both status bits are set.
 * A run of more than 1,023 skipped rows is sent as several descriptors.
-
-Each port has an ordered store of eight entries for its frame events. A stall of the memory side
-fills the payload queue and both strip halves, and the lines that keep arriving
-are dropped, so their rows are skipped. Consecutive skipped rows are merged into
-one event of up to 1,023 rows (a longer run starts a new entry), so a stall of
-any length takes a bounded number of entries, and room for the open frame's
-frame end is always kept. When a skipped row can neither merge nor take an entry
-without using that room, the frame is closed as broken there and the port ignores
-lines until the next ``frame_start``. A frame start that finds fewer
-than three free entries is refused: that whole frame is dropped, FRAMES_DROPPED
-goes up by one, and the port ignores lines until the next ``frame_start``. A refused frame writes nothing, not even headers, and changes neither
-FRAMES_N nor PORT_STATUS_N. Which frame start finds the store full depends on
-the block's timing, so a testbench checks only that refused frames are counted
-and leave no trace in memory.
 
 Tile format
 -----------
