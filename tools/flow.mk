@@ -1,0 +1,27 @@
+# Tool commands for the flow targets of the top-level Makefile
+
+THREADS := 8
+FLOW_HOME ?= /opt/orfs/flow
+export THREADS FLOW_HOME
+
+# Synthesis: gatesyn reads the script and its words (top, output folder, SDC,
+# black boxes, sources). It finds the signoff SDC helper only through -read_dir.
+SYNTH_TOOL := gatesyn
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+
+# Place and route: laypnr runs the OpenROAD scripts under flow/.
+PNR_TOOL := laypnr
+PNR = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
+
+# Pictures: laypnr draws none, and OpenROAD can't read its databases, so the
+# open OpenROAD reads the DEF of a stage.
+VIEW = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
+
+# Simulation and equivalence, for the targets that the testbench and the
+# checks add
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+SIM = $(SIM_TOOL) sim
+EQUIV = $(EQUIV_TOOL) --config
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
