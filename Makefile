@@ -15,6 +15,7 @@ COMMON_TCL := flow/common/platform.tcl flow/common/views.tcl
 .PHONY: all synth floorplan scan gplace place abstract images flow-clean tool-versions
 .PHONY: partition-synth partition-floorplan partition-scan partition-gplace partition-place
 .PHONY: top-synth top-floorplan top-scan top-gplace top-place
+.PHONY: check-floorplan check-floorplan-bad
 .PHONY: FORCE
 
 all: place
@@ -140,6 +141,38 @@ $(FLOW)/twe_top_place.png: $(TOP)/5_place.odb flow/common/image.tcl
 	LEVEL=twe_top BUILD_DIR=$(TOP) REPORT_DIR=$(REPORTS) BLOCK_DIR=$(BLOCK) IMAGE=$@ \
 		$(VIEW) flow/common/image.tcl > $(TOP)/5_image.log 2>&1 || (tail -30 $(TOP)/5_image.log; false)
 
+# Floorplan and scan check of the placed levels
+# It reads the placed DEFs as they stand, so it runs after make place.
+CHECKS := build/checks
+floorplan_check = LEVEL=$(1) DEF=$(2) BLOCK_DIR=$(BLOCK) $(VIEW) checks/floorplan.tcl > $(3) 2>&1
+
+check-floorplan:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for level in twe_partition twe_top; do \
+		$(call floorplan_check,$$level,$(FLOW)/$$level/5_place.def,$(CHECKS)/$$level.log) || status=1; \
+		grep -E '^(PASS|FAIL|twe_)' $(CHECKS)/$$level.log || tail -20 $(CHECKS)/$$level.log; \
+	done; \
+	exit $$status
+
+# The check must fail a damaged copy of the placed partition on exactly the
+# damaged items, on top of those that the placed partition fails already.
+BAD := $(CHECKS)/bad_partition
+failed_items = sed -n 's/^\(FAIL [^:]*\):.*/\1/p' $(1) | LC_ALL=C sort > $(2)
+
+check-floorplan-bad:
+	@mkdir -p $(CHECKS)
+	LEVEL=twe_partition DEF=$(PART)/5_place.def BAD_DEF=$(BAD).def $(VIEW) checks/bad_floorplan.tcl \
+		> $(BAD)_damage.log 2>&1 || (tail -20 $(BAD)_damage.log; false)
+	$(call floorplan_check,twe_partition,$(PART)/5_place.def,$(BAD)_before.log) || true
+	! $(call floorplan_check,twe_partition,$(BAD).def,$(BAD)_after.log)
+	$(call failed_items,$(BAD)_before.log,$(BAD)_before.failed)
+	$(call failed_items,$(BAD)_after.log,$(BAD)_after.failed)
+	LC_ALL=C sort $(BAD).expected > $(BAD)_damaged.failed
+	test -z "$$(LC_ALL=C comm -12 $(BAD)_before.failed $(BAD)_damaged.failed)"
+	LC_ALL=C sort -u $(BAD)_before.failed $(BAD)_damaged.failed | diff - $(BAD)_after.failed
+	@echo "check-floorplan-bad: failed on the damaged items: $$(sed 's/^FAIL //' $(BAD)_damaged.failed | paste -sd,)"
+
 tool-versions:
 	@$(TOOL_VERSIONS)
 
@@ -147,3 +180,5 @@ flow-clean:
 	rm -rf $(FLOW)
 
 FORCE:
+
+include checks.mk
