@@ -78,27 +78,30 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Strip buffer banks
 # Port 0's eight banks stand along the south edge and port 1's along the north
 # edge, from the west. Each pair faces one 14 um pin channel (MY, then R0),
-# and pairs abut on their pinless sides.
+# and pairs abut on their pinless sides. The clock pin sits at the top end of
+# a bank, so the north row is flipped (R180, then MX) to bring its clock pins
+# next to the rows; unflipped, they lay 86 um up the channels at the die edge
+# and their clock buffers drove 170 ps slews.
 set index 0
 foreach bank [instances_of fakeram_256x128] {
     set port [expr {$index / 8}]
     set slot [expr {$index % 8}]
     set x [expr {($slot / 2) * $pair_pitch + ($slot % 2) * ($bank_width + $channel)}]
     set y [expr {$port == 0 ? 0.0 : $die_height - $bank_height}]
-    set orientation [expr {$slot % 2 == 0 ? "MY" : "R0"}]
+    set orientation [lindex {{MY R0} {R180 MX}} $port [expr {$slot % 2}]]
     place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orientation
     incr index
 }
 
 # Payload queue
 # Two by two at the north-east, the columns facing one pin channel, with room
-# for the output flops between the queue and the pins. Heights go down to the
-# M4 track grid, on which place_macro puts the pins, so the lower pair does
-# not collide with the upper one.
+# for the output flops between the queue and the pins. The lower pair keeps a
+# channel's width from the upper one, so the rows between them get taps.
+# Heights go down to the M4 track grid, on which place_macro puts the pins.
 set east_room 20.0
 set track 0.048
 set upper [expr {floor(($die_height - $queue_height) / $track) * $track}]
-set lower [expr {floor(($upper - $queue_height) / $track) * $track}]
+set lower [expr {floor(($upper - $queue_height - $channel) / $track) * $track}]
 set index 0
 foreach queue [instances_of fakeregfile_64x64] {
     set column [expr {$index % 2}]
