@@ -1,9 +1,42 @@
 # Tests, checks and sign-off runs
 
 SIGNOFF_RUNS := build/signoff
-CI_STEPS := model-test bench-top early-partition early-top check-floorplan check-floorplan-bad
+CI_STEPS := model-test bench-top early-partition early-top ci-floorplan check-floorplan-bad
 
-.PHONY: test ci model-test cases-check bench-top early-partition early-top signoff-partition signoff-top signoff
+.PHONY: test ci ci-floorplan model-test cases-check bench-top early-partition early-top signoff-partition signoff-top signoff
+
+# Floorplan and scan check of the placed levels
+# It reads the placed DEFs as they stand, so it runs after make place.
+CHECKS := build/checks
+floorplan_check = LEVEL=$(1) DEF=$(2) BLOCK_DIR=$(BLOCK) $(VIEW) checks/floorplan.tcl > $(3) 2>&1
+
+check-floorplan:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for level in twe_partition twe_top; do \
+		$(call floorplan_check,$$level,$(FLOW)/$$level/5_place.def,$(CHECKS)/$$level.log) || status=1; \
+		grep -E '^(PASS|FAIL|twe_)' $(CHECKS)/$$level.log || tail -20 $(CHECKS)/$$level.log; \
+	done; \
+	exit $$status
+
+# The check must fail a damaged copy of the placed partition on exactly the
+# damaged items, on top of those that the placed partition fails already.
+BAD := $(CHECKS)/bad_partition
+failed_items = sed -n 's/^\(FAIL [^:]*\):.*/\1/p' $(1) | LC_ALL=C sort > $(2)
+
+check-floorplan-bad:
+	@mkdir -p $(CHECKS)
+	LEVEL=twe_partition DEF=$(PART)/5_place.def BAD_DEF=$(BAD).def $(VIEW) checks/bad_floorplan.tcl \
+		> $(BAD)_damage.log 2>&1 || (tail -20 $(BAD)_damage.log; false)
+	$(call floorplan_check,twe_partition,$(PART)/5_place.def,$(BAD)_before.log) || true
+	! $(call floorplan_check,twe_partition,$(BAD).def,$(BAD)_after.log)
+	$(call failed_items,$(BAD)_before.log,$(BAD)_before.failed)
+	$(call failed_items,$(BAD)_after.log,$(BAD)_after.failed)
+	LC_ALL=C sort $(BAD).expected > $(BAD)_damaged.failed
+	test -z "$$(LC_ALL=C comm -12 $(BAD)_before.failed $(BAD)_damaged.failed)"
+	LC_ALL=C sort -u $(BAD)_before.failed $(BAD)_damaged.failed | diff - $(BAD)_after.failed
+	@echo "check-floorplan-bad: failed on the damaged items: $$(sed 's/^FAIL //' $(BAD)_damaged.failed | paste -sd,)"
+
 
 # Model self-test and the committed cases against a fresh generation
 model-test:
@@ -42,3 +75,23 @@ signoff-top: signoff-partition
 	signoff run signoff/twe_top.toml
 
 signoff: signoff-top
+
+# Floorplan check against the pending list: a failed item passes CI only when
+# signoff/pending lists it as floorplan/LEVEL/ITEM, and a listed item that
+# passes is a stale row and fails.
+ci-floorplan:
+	-@$(MAKE) --no-print-directory check-floorplan
+	@status=0; \
+	for level in twe_partition twe_top; do \
+		log=build/checks/$$level.log; \
+		test -s $$log || { echo "no check log for $$level"; status=1; continue; }; \
+		for key in $$(sed -n 's/^FAIL \([^:]*\):.*/\1/p' $$log | tr ' ' '_'); do \
+			if grep -q "^floorplan/$$level/$$key " signoff/pending; then echo "listed: floorplan/$$level/$$key"; \
+			else echo "unlisted failure: floorplan/$$level/$$key"; status=1; fi; \
+		done; \
+		for key in $$(sed -n "s|^floorplan/$$level/\([^ ]*\) .*|\1|p" signoff/pending); do \
+			item=$$(echo $$key | tr '_' ' '); \
+			grep -q "^PASS $$item:" $$log && { echo "stale pending row: floorplan/$$level/$$key"; status=1; }; \
+		done; \
+	done; \
+	exit $$status

@@ -1,0 +1,49 @@
+include = "signoff/twe_partition.limits.toml"
+design = "designs/twe_partition.json"
+
+[files]
+synth = "build/flow/twe_partition/1_synth.v"
+def = "build/flow/twe_partition/5_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/twe_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/twe_partition.sdc"]
+
+# Port budgets from the spine floorplan: each crossing is one flop to one flop,
+# split evenly, so the spine side keeps 330 ps for its clock-to-output, port
+# buffer, up to 60 um of wire and half the skew between levels.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# the spine's boundary flops drive and load every pin
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"

@@ -1,0 +1,33 @@
+include = "signoff/twe_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/twe_top/1_synth.v"
+def = "build/flow/twe_top/5_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/twe_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/twe_top.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "twe_partition"
+lef = "build/flow/twe_partition/abstract/twe_partition.lef"
+lib = { slow = "build/flow/twe_partition/abstract/twe_partition_SS.lib", typical = "build/flow/twe_partition/abstract/twe_partition_TT.lib", fast = "build/flow/twe_partition/abstract/twe_partition_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the spine's own chains are stitched after placement; the RTL ties their scan_out bits low"
