@@ -57,7 +57,6 @@ module twe_line_writer #(
 
     // Frame state
     logic       frame_open;
-    logic       ignore_lines;
     logic       frame_broken;
     logic [1:0] frame_vc;
     logic       width_known;
@@ -81,7 +80,6 @@ module twe_line_writer #(
 
     // Next state
     logic       next_frame_open;
-    logic       next_ignore_lines;
     logic       next_frame_broken;
     logic [1:0] next_frame_vc;
     logic       next_width_known;
@@ -118,7 +116,6 @@ module twe_line_writer #(
     // Beat and event decisions
     always_comb begin
         next_frame_open      = frame_open;
-        next_ignore_lines    = ignore_lines;
         next_frame_broken    = frame_broken;
         next_frame_vc        = frame_vc;
         next_width_known     = width_known;
@@ -183,7 +180,6 @@ module twe_line_writer #(
                 frames_broken_add = frames_broken_add + 2'd1;
             end
             next_frame_open   = 1'b0;
-            next_ignore_lines = 1'b1;
             next_in_line      = 1'b0;
             next_row_line     = 2'd0;
             next_row_skip     = 1'b0;
@@ -201,7 +197,6 @@ module twe_line_writer #(
                         event_flag[1]     = 1'b1;
                         frames_broken_add = frames_broken_add + 2'd1;
                         next_frame_open   = 1'b0;
-                        next_ignore_lines = 1'b1;
                     end else if (next_row_line == 2'd3) begin
                         rows_skipped_add = rows_skipped_add + 2'd1;
                         next_row_line    = 2'd0;
@@ -220,7 +215,6 @@ module twe_line_writer #(
                             event_flag[1]     = 1'b1;
                             frames_broken_add = frames_broken_add + 2'd1;
                             next_frame_open   = 1'b0;
-                            next_ignore_lines = 1'b1;
                         end
                     end else begin
                         next_row_line = next_row_line + 2'd1;
@@ -259,7 +253,6 @@ module twe_line_writer #(
                     free              = free - FREE_BITS'(1);
                     opened_now        = 1'b1;
                     next_frame_open   = 1'b1;
-                    next_ignore_lines = 1'b0;
                     next_frame_broken = 1'b0;
                     next_frame_vc     = beat_vc;
                     next_width_known  = 1'b0;
@@ -267,7 +260,6 @@ module twe_line_writer #(
                 end else begin
                     frames_dropped_add = 1'b1;
                     next_frame_open    = 1'b0;
-                    next_ignore_lines  = 1'b1;
                 end
                 next_row_line = 2'd0;
                 next_row_skip = 1'b0;
@@ -282,9 +274,7 @@ module twe_line_writer #(
                 next_line_keep   = 1'b0;
                 index            = 10'd0;
                 if (!next_frame_open) begin
-                    if (!next_ignore_lines) begin
-                        lines_dropped_add = lines_dropped_add + 2'd1;
-                    end
+                    lines_dropped_add = lines_dropped_add + 2'd1;
                 end else if (!next_row_skip) begin
                     // A row's first line also needs a store entry for its row
                     // event beside the one kept for the frame end. Without it
@@ -333,7 +323,6 @@ module twe_line_writer #(
                         end
                         frames_broken_add = frames_broken_add + 2'd1;
                         next_frame_open   = 1'b0;
-                        next_ignore_lines = 1'b1;
                     end else begin
                         next_width_known     = 1'b1;
                         next_frame_last_tile = index[8:2];
@@ -366,7 +355,6 @@ module twe_line_writer #(
                                 event_flag[1]     = 1'b1;
                                 frames_broken_add = frames_broken_add + 2'd1;
                                 next_frame_open   = 1'b0;
-                                next_ignore_lines = 1'b1;
                             end
                         end else begin
                             event_valid[0] = 1'b1;
@@ -418,7 +406,6 @@ module twe_line_writer #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             frame_open      <= 1'b0;
-            ignore_lines    <= 1'b0;
             frame_broken    <= 1'b0;
             frame_vc        <= 2'd0;
             width_known     <= 1'b0;
@@ -440,7 +427,6 @@ module twe_line_writer #(
             write_address   <= 8'd0;
         end else begin
             frame_open      <= next_frame_open;
-            ignore_lines    <= next_ignore_lines;
             frame_broken    <= next_frame_broken;
             frame_vc        <= next_frame_vc;
             width_known     <= next_width_known;

@@ -8,6 +8,7 @@ module twe_reset_control (
     input  logic       clk,
     input  logic       rst_n,
     input  logic       test_mode,
+    output logic       port_rst_n,
     output logic       core_rst_n,
     output logic       command_rst_n,
     output logic [1:0] writer_rst_n,
@@ -25,6 +26,9 @@ module twe_reset_control (
         .test_mode   (test_mode),
         .sync_rst_n  (sync_rst_n)
     );
+
+    // Handshake pins drop as soon as rst_n does, ahead of the registered copies.
+    assign port_rst_n = sync_rst_n;
 
     always_ff @(posedge clk) begin
         core_rst_n    <= sync_rst_n;

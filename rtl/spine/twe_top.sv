@@ -138,6 +138,7 @@ module twe_top (
     localparam int PARTITION_LANES = 8;
 
     // Reset control
+    logic       port_rst_n;
     logic       core_rst_n;
     logic       command_rst_n;
     logic [1:0] writer_rst_n;
@@ -148,6 +149,7 @@ module twe_top (
         .clk             (clk),
         .rst_n           (rst_n),
         .test_mode       (test_mode),
+        .port_rst_n      (port_rst_n),
         .core_rst_n      (core_rst_n),
         .command_rst_n   (command_rst_n),
         .writer_rst_n    (writer_rst_n),
@@ -744,15 +746,34 @@ module twe_top (
     logic [1:0][31:0] status_axi_errors;
     logic [1:0][6:0]  status_axi_outstanding;
 
+    // Handshakes held low while the core is in reset
+    logic command_ready;
+    logic response_valid;
+    logic manager0_awvalid;
+    logic manager0_wvalid;
+    logic manager0_bready;
+    logic manager1_awvalid;
+    logic manager1_wvalid;
+    logic manager1_bready;
+
+    assign cmd_ready    = command_ready & port_rst_n;
+    assign rsp_valid    = response_valid & port_rst_n;
+    assign axi0_awvalid = manager0_awvalid & port_rst_n;
+    assign axi0_wvalid  = manager0_wvalid & port_rst_n;
+    assign axi0_bready  = manager0_bready & port_rst_n;
+    assign axi1_awvalid = manager1_awvalid & port_rst_n;
+    assign axi1_wvalid  = manager1_wvalid & port_rst_n;
+    assign axi1_bready  = manager1_bready & port_rst_n;
+
     twe_command #(
         .LANES (PARTITION_LANES)
     ) u_command (
         .clk                 (clk),
         .rst_n               (command_rst_n),
         .cmd_valid           (cmd_valid),
-        .cmd_ready           (cmd_ready),
+        .cmd_ready           (command_ready),
         .cmd_data            (cmd_data),
-        .rsp_valid           (rsp_valid),
+        .rsp_valid           (response_valid),
         .rsp_ready           (rsp_ready),
         .rsp_data            (rsp_data),
         .reg_valid           (reg_valid),
@@ -804,20 +825,20 @@ module twe_top (
         .tiles_dropped       (status_tiles_dropped[3:0]),
         .axi_errors          (status_axi_errors[0]),
         .axi_outstanding     (status_axi_outstanding[0]),
-        .axi_awvalid         (axi0_awvalid),
+        .axi_awvalid         (manager0_awvalid),
         .axi_awready         (axi0_awready),
         .axi_awid            (axi0_awid),
         .axi_awaddr          (axi0_awaddr),
         .axi_awlen           (axi0_awlen),
         .axi_awsize          (axi0_awsize),
         .axi_awburst         (axi0_awburst),
-        .axi_wvalid          (axi0_wvalid),
+        .axi_wvalid          (manager0_wvalid),
         .axi_wready          (axi0_wready),
         .axi_wdata           (axi0_wdata),
         .axi_wstrb           (axi0_wstrb),
         .axi_wlast           (axi0_wlast),
         .axi_bvalid          (axi0_bvalid),
-        .axi_bready          (axi0_bready),
+        .axi_bready          (manager0_bready),
         .axi_bid             (axi0_bid),
         .axi_bresp           (axi0_bresp)
     );
@@ -852,20 +873,20 @@ module twe_top (
         .tiles_dropped       (status_tiles_dropped[7:4]),
         .axi_errors          (status_axi_errors[1]),
         .axi_outstanding     (status_axi_outstanding[1]),
-        .axi_awvalid         (axi1_awvalid),
+        .axi_awvalid         (manager1_awvalid),
         .axi_awready         (axi1_awready),
         .axi_awid            (axi1_awid),
         .axi_awaddr          (axi1_awaddr),
         .axi_awlen           (axi1_awlen),
         .axi_awsize          (axi1_awsize),
         .axi_awburst         (axi1_awburst),
-        .axi_wvalid          (axi1_wvalid),
+        .axi_wvalid          (manager1_wvalid),
         .axi_wready          (axi1_wready),
         .axi_wdata           (axi1_wdata),
         .axi_wstrb           (axi1_wstrb),
         .axi_wlast           (axi1_wlast),
         .axi_bvalid          (axi1_bvalid),
-        .axi_bready          (axi1_bready),
+        .axi_bready          (manager1_bready),
         .axi_bid             (axi1_bid),
         .axi_bresp           (axi1_bresp)
     );
