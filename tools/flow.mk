@@ -25,3 +25,7 @@ SIM = $(SIM_TOOL) sim
 EQUIV = $(EQUIV_TOOL) --config
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
+
+# Layout scripts call these hooks for laypnr's own options and steps.
+PNR_HOOKS := tools/pnr_hooks.tcl
+export PNR_HOOKS
