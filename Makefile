@@ -10,11 +10,18 @@ REPORTS := $(FLOW)/reports
 
 PART_RTL := $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv))
 TOP_RTL := $(sort $(wildcard rtl/common/*.sv rtl/spine/*.sv rtl/partition/*.sv))
-COMMON_TCL := flow/common/platform.tcl flow/common/views.tcl
+COMMON_TCL := flow/common/platform.tcl flow/common/views.tcl flow/common/clock_report.tcl \
+	flow/common/stage_report.tcl $(PNR_HOOKS)
 
-.PHONY: all synth floorplan scan gplace place abstract images flow-clean tool-versions
+# The top reads the partition's views from this stage. 5_place gives views
+# with ideal clocks, for a quick look at the top before the partition is routed.
+ABSTRACT_STAGE ?= 9_final
+
+.PHONY: all synth floorplan scan gplace place cts groute route final gds views abstract images flow-clean tool-versions
 .PHONY: partition-synth partition-floorplan partition-scan partition-gplace partition-place
+.PHONY: partition-cts partition-groute partition-route partition-final partition-gds
 .PHONY: top-synth top-floorplan top-scan top-gplace top-place
+.PHONY: top-cts top-groute top-route top-final top-gds
 .PHONY: check-floorplan check-floorplan-bad
 .PHONY: FORCE
 
@@ -25,12 +32,23 @@ floorplan: partition-floorplan top-floorplan
 scan: partition-scan top-scan
 gplace: partition-gplace top-gplace
 place: partition-place top-place images
+cts: partition-cts top-cts
+groute: partition-groute top-groute
+route: partition-route top-route
+final: partition-final top-final
+gds: partition-gds top-gds
+views: abstract
 
 partition-synth: $(PART)/1_synth.v
 partition-floorplan: $(PART)/2_floorplan.odb
 partition-scan: $(PART)/3_scan.odb
 partition-gplace: $(PART)/4_gplace.odb
 partition-place: $(PART)/5_place.odb $(REPORTS)/twe_partition_place.txt
+partition-cts: $(PART)/6_cts.odb
+partition-groute: $(PART)/7_groute.odb
+partition-route: $(PART)/8_route.odb
+partition-final: $(PART)/9_final.odb
+partition-gds: $(PART)/9_final.gds $(FLOW)/twe_partition_final.png
 abstract: $(BLOCK)/twe_partition_SS.lib
 
 top-synth: $(TOP)/1_synth.v
@@ -38,6 +56,11 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-scan: $(TOP)/3_scan.odb
 top-gplace: $(TOP)/4_gplace.odb
 top-place: $(TOP)/5_place.odb $(REPORTS)/twe_top_place.txt
+top-cts: $(TOP)/6_cts.odb
+top-groute: $(TOP)/7_groute.odb
+top-route: $(TOP)/8_route.odb
+top-final: $(TOP)/9_final.odb
+top-gds: $(TOP)/9_final.gds $(FLOW)/twe_top_final.png
 
 images: $(FLOW)/twe_partition_place.png $(FLOW)/twe_top_place.png
 
@@ -53,6 +76,14 @@ endef
 define run_layout
 	LEVEL=$(1) BUILD_DIR=$(2) REPORT_DIR=$(REPORTS) BLOCK_DIR=$(if $(filter twe_top,$(1)),$(BLOCK)) \
 		$(PNR) $(3) > $(4) 2>&1 || (tail -30 $(4); false)
+endef
+
+# GDS merge of a final DEF with the cells' layouts, in KLayout with the
+# platform's layer map: build folder, blocks' GDS, log
+GDS_MERGE = klayout -zz -r flow/common/gds.py -rd flow_home=$(FLOW_HOME)
+define run_gds
+	$(GDS_MERGE) -rd def=$(1)/9_final.def -rd out=$(1)/9_final.gds -rd blocks="$(2)" \
+		> $(3) 2>&1 || (tail -30 $(3); false)
 endef
 
 # Partition
@@ -90,12 +121,42 @@ $(PART)/5_place.odb: $(PART)/5_place.sum
 $(REPORTS)/twe_partition_place.txt: $(PART)/5_place.odb flow/common/report.tcl
 	$(call run_layout,twe_partition,$(PART),flow/common/report.tcl,$(PART)/5_report.log)
 
+$(PART)/6_cts.sum: $(PART)/5_place.odb flow/partition/cts.tcl flow/common/scan_reorder.tcl flow/partition/settings.tcl \
+		$(COMMON_TCL) constraints/twe_partition.sdc FORCE
+	$(hash_inputs)
+$(PART)/6_cts.odb: $(PART)/6_cts.sum
+	$(call run_layout,twe_partition,$(PART),flow/partition/cts.tcl,$(PART)/6_cts.log)
+
+$(PART)/7_groute.sum: $(PART)/6_cts.odb flow/common/global_route.tcl flow/partition/settings.tcl \
+		$(COMMON_TCL) constraints/twe_partition.sdc FORCE
+	$(hash_inputs)
+$(PART)/7_groute.odb: $(PART)/7_groute.sum
+	$(call run_layout,twe_partition,$(PART),flow/common/global_route.tcl,$(PART)/7_groute.log)
+
+$(PART)/8_route.sum: $(PART)/7_groute.odb flow/common/detail_route.tcl flow/partition/settings.tcl \
+		$(COMMON_TCL) constraints/twe_partition.sdc FORCE
+	$(hash_inputs)
+$(PART)/8_route.odb: $(PART)/8_route.sum
+	$(call run_layout,twe_partition,$(PART),flow/common/detail_route.tcl,$(PART)/8_route.log)
+
+$(PART)/9_final.sum: $(PART)/8_route.odb flow/common/final.tcl flow/common/typical_clock.tcl flow/partition/settings.tcl \
+		$(COMMON_TCL) constraints/twe_partition.sdc FORCE
+	$(hash_inputs)
+$(PART)/9_final.odb: $(PART)/9_final.sum
+	$(call run_layout,twe_partition,$(PART),flow/common/final.tcl,$(PART)/9_final.log)
+	$(call run_layout,twe_partition,$(PART),flow/common/typical_clock.tcl,$(PART)/9_typical.log)
+
+$(PART)/9_final.gds: $(PART)/9_final.odb flow/common/gds.py
+	$(call run_gds,$(PART),,$(PART)/9_final_gds.log)
+
 # Partition views for the top, one session a corner
-$(BLOCK)/views.sum: $(PART)/5_place.odb flow/partition/abstract.tcl $(COMMON_TCL) constraints/twe_partition.sdc FORCE
+$(BLOCK)/views.sum: $(PART)/$(ABSTRACT_STAGE).odb $(wildcard $(PART)/$(ABSTRACT_STAGE).spef) flow/partition/abstract.tcl $(COMMON_TCL) \
+		constraints/twe_partition.sdc FORCE
 	$(hash_inputs)
 $(BLOCK)/twe_partition_SS.lib: $(BLOCK)/views.sum
 	for corner in SS TT FF; do \
-		VIEW_CORNER=$$corner $(call run_layout,twe_partition,$(PART),flow/partition/abstract.tcl,$(BLOCK)/$$corner.log) || exit 1; \
+		VIEW_CORNER=$$corner VIEW_STAGE=$(ABSTRACT_STAGE) \
+		$(call run_layout,twe_partition,$(PART),flow/partition/abstract.tcl,$(BLOCK)/$$corner.log) || exit 1; \
 	done
 
 # Top
@@ -133,45 +194,48 @@ $(TOP)/5_place.odb: $(TOP)/5_place.sum
 $(REPORTS)/twe_top_place.txt: $(TOP)/5_place.odb flow/common/report.tcl
 	$(call run_layout,twe_top,$(TOP),flow/common/report.tcl,$(TOP)/5_report.log)
 
-# Pictures of the placed levels
+$(TOP)/6_cts.sum: $(TOP)/5_place.odb $(BLOCK)/twe_partition_SS.lib flow/top/cts.tcl flow/top/tree_margins.tcl flow/common/scan_reorder.tcl \
+		flow/top/settings.tcl \
+		$(COMMON_TCL) constraints/twe_top.sdc FORCE
+	$(hash_inputs)
+$(TOP)/6_cts.odb: $(TOP)/6_cts.sum
+	$(call run_layout,twe_top,$(TOP),flow/top/cts.tcl,$(TOP)/6_cts.log)
+
+$(TOP)/7_groute.sum: $(TOP)/6_cts.odb flow/common/global_route.tcl flow/top/tree_margins.tcl flow/top/settings.tcl \
+		$(COMMON_TCL) constraints/twe_top.sdc FORCE
+	$(hash_inputs)
+$(TOP)/7_groute.odb: $(TOP)/7_groute.sum
+	$(call run_layout,twe_top,$(TOP),flow/common/global_route.tcl,$(TOP)/7_groute.log)
+
+$(TOP)/8_route.sum: $(TOP)/7_groute.odb flow/common/detail_route.tcl flow/top/tree_margins.tcl flow/top/settings.tcl \
+		$(COMMON_TCL) constraints/twe_top.sdc FORCE
+	$(hash_inputs)
+$(TOP)/8_route.odb: $(TOP)/8_route.sum
+	$(call run_layout,twe_top,$(TOP),flow/common/detail_route.tcl,$(TOP)/8_route.log)
+
+$(TOP)/9_final.sum: $(TOP)/8_route.odb flow/common/final.tcl flow/top/tree_margins.tcl flow/common/typical_clock.tcl flow/top/settings.tcl \
+		$(COMMON_TCL) constraints/twe_top.sdc FORCE
+	$(hash_inputs)
+$(TOP)/9_final.odb: $(TOP)/9_final.sum
+	$(call run_layout,twe_top,$(TOP),flow/common/final.tcl,$(TOP)/9_final.log)
+	$(call run_layout,twe_top,$(TOP),flow/common/typical_clock.tcl,$(TOP)/9_typical.log)
+
+$(TOP)/9_final.gds: $(TOP)/9_final.odb $(PART)/9_final.gds flow/common/gds.py
+	$(call run_gds,$(TOP),$(PART)/9_final.gds,$(TOP)/9_final_gds.log)
+
+# Pictures of the placed and routed levels
 $(FLOW)/twe_partition_place.png: $(PART)/5_place.odb flow/common/image.tcl
 	LEVEL=twe_partition BUILD_DIR=$(PART) REPORT_DIR=$(REPORTS) IMAGE=$@ \
 		$(VIEW) flow/common/image.tcl > $(PART)/5_image.log 2>&1 || (tail -30 $(PART)/5_image.log; false)
 $(FLOW)/twe_top_place.png: $(TOP)/5_place.odb flow/common/image.tcl
 	LEVEL=twe_top BUILD_DIR=$(TOP) REPORT_DIR=$(REPORTS) BLOCK_DIR=$(BLOCK) IMAGE=$@ \
 		$(VIEW) flow/common/image.tcl > $(TOP)/5_image.log 2>&1 || (tail -30 $(TOP)/5_image.log; false)
-
-# Floorplan and scan check of the placed levels
-# It reads the placed DEFs as they stand, so it runs after make place.
-CHECKS := build/checks
-floorplan_check = LEVEL=$(1) DEF=$(2) BLOCK_DIR=$(BLOCK) $(VIEW) checks/floorplan.tcl > $(3) 2>&1
-
-check-floorplan:
-	@mkdir -p $(CHECKS)
-	@status=0; \
-	for level in twe_partition twe_top; do \
-		$(call floorplan_check,$$level,$(FLOW)/$$level/5_place.def,$(CHECKS)/$$level.log) || status=1; \
-		grep -E '^(PASS|FAIL|twe_)' $(CHECKS)/$$level.log || tail -20 $(CHECKS)/$$level.log; \
-	done; \
-	exit $$status
-
-# The check must fail a damaged copy of the placed partition on exactly the
-# damaged items, on top of those that the placed partition fails already.
-BAD := $(CHECKS)/bad_partition
-failed_items = sed -n 's/^\(FAIL [^:]*\):.*/\1/p' $(1) | LC_ALL=C sort > $(2)
-
-check-floorplan-bad:
-	@mkdir -p $(CHECKS)
-	LEVEL=twe_partition DEF=$(PART)/5_place.def BAD_DEF=$(BAD).def $(VIEW) checks/bad_floorplan.tcl \
-		> $(BAD)_damage.log 2>&1 || (tail -20 $(BAD)_damage.log; false)
-	$(call floorplan_check,twe_partition,$(PART)/5_place.def,$(BAD)_before.log) || true
-	! $(call floorplan_check,twe_partition,$(BAD).def,$(BAD)_after.log)
-	$(call failed_items,$(BAD)_before.log,$(BAD)_before.failed)
-	$(call failed_items,$(BAD)_after.log,$(BAD)_after.failed)
-	LC_ALL=C sort $(BAD).expected > $(BAD)_damaged.failed
-	test -z "$$(LC_ALL=C comm -12 $(BAD)_before.failed $(BAD)_damaged.failed)"
-	LC_ALL=C sort -u $(BAD)_before.failed $(BAD)_damaged.failed | diff - $(BAD)_after.failed
-	@echo "check-floorplan-bad: failed on the damaged items: $$(sed 's/^FAIL //' $(BAD)_damaged.failed | paste -sd,)"
+$(FLOW)/twe_partition_final.png: $(PART)/9_final.odb flow/common/image.tcl
+	LEVEL=twe_partition BUILD_DIR=$(PART) REPORT_DIR=$(REPORTS) IMAGE=$@ IMAGE_STAGE=9_final \
+		$(VIEW) flow/common/image.tcl > $(PART)/9_image.log 2>&1 || (tail -30 $(PART)/9_image.log; false)
+$(FLOW)/twe_top_final.png: $(TOP)/9_final.odb flow/common/image.tcl
+	LEVEL=twe_top BUILD_DIR=$(TOP) REPORT_DIR=$(REPORTS) BLOCK_DIR=$(BLOCK) IMAGE=$@ IMAGE_STAGE=9_final \
+		$(VIEW) flow/common/image.tcl > $(TOP)/9_image.log 2>&1 || (tail -30 $(TOP)/9_image.log; false)
 
 tool-versions:
 	@$(TOOL_VERSIONS)

@@ -44,3 +44,17 @@ set dont_use_cells {
     SDF* ICG*
     DFFHQx4* DFFLQ* DHL* DLL*
 }
+
+# Filler cells for every row; no antenna diode in ASAP7
+# Decaps are left out because those placed after routing can break spacing to
+# the wires.
+set fill_cells {}
+foreach flavour $vt_flavours {
+    foreach name {FILLER FILLERxp5} {
+        lappend fill_cells ${name}_ASAP7_75t_$flavour
+    }
+}
+set antenna_diode ""
+
+# Delay cells for hold repair
+set hold_cells [lmap flavour $vt_flavours { string cat HB*_ASAP7_75t_$flavour }]

@@ -1,6 +1,8 @@
 # Views, constraints and stage files shared by both levels
 
 source flow/common/platform.tcl
+source flow/common/clock_report.tcl
+source flow/common/stage_report.tcl
 
 set level $::env(LEVEL)
 set level_dir flow/[dict get {twe_partition partition twe_top top} $level]
@@ -44,10 +46,43 @@ proc read_constraints {} {
     source $platform_dir/setRC.tcl
 }
 
+# Constraints on a built tree: propagated clocks, port budgets against the
+# tree's mean arrival, and the level's own margins if it has any
+proc read_tree_constraints {} {
+    global level_dir
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+    if {[file exists $level_dir/tree_margins.tcl]} {
+        source $level_dir/tree_margins.tcl
+    }
+}
+
 proc open_stage {name {corner SS}} {
     global build_dir
     read_db $build_dir/$name.odb
     read_timing_views $corner
+    read_constraints
+}
+
+# Several corners in one session, for repair at SS and FF together
+proc read_corner_views {corners} {
+    global sram_libs block_lib_pattern
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat [cell_libraries $corner] $sram_libs] {
+            read_liberty -corner $corner $lib
+        }
+        if {$block_lib_pattern ne ""} {
+            read_liberty -corner $corner [format $block_lib_pattern $corner]
+        }
+    }
+}
+
+proc open_stage_corners {name corners} {
+    global build_dir
+    read_corner_views $corners
+    read_db $build_dir/$name.odb
     read_constraints
 }
 
@@ -72,4 +107,17 @@ proc instances_of {master_name} {
         }
     }
     lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+
+# Tool hooks
+# The make include may name a file of procs (hook_NAME) that add the tool's
+# own options and steps; without one, every hook does nothing.
+proc hook {name args} {
+    if {[info procs ::hook_$name] eq ""} {
+        return {}
+    }
+    ::hook_$name {*}$args
+}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
 }

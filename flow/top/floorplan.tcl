@@ -62,9 +62,6 @@ foreach partition [instances_of twe_partition] {
     incr index
 }
 
-# Pins
-source flow/top/pins.tcl
-
 # Taps
 set halo 2.0
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
@@ -82,5 +79,10 @@ foreach partition [instances_of twe_partition] {
 
 # Power grid
 source flow/top/pdn.tcl
+
+# Pins
+# They come after the grid, so that they can keep clear of its M5 and M7
+# straps, which cross the north and south edges.
+source flow/top/pins.tcl
 
 save_stage 2_floorplan

@@ -15,20 +15,80 @@ proc port_names {patterns} {
     lsort -dictionary $names
 }
 
+# Stretches of an edge that a layer's supply straps cover, in um, widened
+# by a spacing on each side. The straps stop short of the die edge, so those
+# that end within 2 um of it count.
+proc strap_spans {layer edge} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set edge_y [expr {$edge eq "south" ? 0 : [[$block getDieArea] yMax]}]
+    set spacing 0.1
+    set reach [expr {round(2.0 * $dbu)}]
+    set spans {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} continue
+                if {[$wire yMin] > $edge_y + $reach || [$wire yMax] < $edge_y - $reach} continue
+                lappend spans [list [expr {double([$wire xMin]) / $dbu - $spacing}] \
+                    [expr {double([$wire xMax]) / $dbu + $spacing}]]
+            }
+        }
+    }
+    lsort -real -index 0 $spans
+}
+
+# Free stretches of [low, high] between the straps
+proc free_stretches {layer edge low high} {
+    set free {}
+    set start $low
+    foreach span [strap_spans $layer $edge] {
+        lassign $span from to
+        if {$to <= $start || $from >= $high} continue
+        if {$from > $start} {
+            lappend free [list $start $from]
+        }
+        set start [expr {max($start, $to)}]
+    }
+    if {$start < $high} {
+        lappend free [list $start $high]
+    }
+    return $free
+}
+
 # Spreads pins evenly over one stretch of an edge, west to east, on M5 and M7
-# in turn so that each layer keeps twice the pitch.
+# in turn so that each layer keeps twice the pitch. On each layer the pins go
+# on the free length alone. Straps left 23 pins without access to the router.
 proc place_along {names edge low high} {
     global die_height
     set y [expr {$edge eq "south" ? 0.0 : $die_height}]
-    set pitch [expr {($high - $low) / [llength $names]}]
-    set x [expr {$low + $pitch / 2}]
     set layers {M5 M7}
-    set index 0
-    foreach name $names {
-        place_pin -pin_name $name -layer [lindex $layers [expr {$index % 2}]] \
-            -location [list $x $y] -force_to_die_boundary
-        set x [expr {$x + $pitch}]
-        incr index
+    foreach layer $layers index {0 1} {
+        set pins {}
+        foreach name $names position [lsearch -all $names *] {
+            if {$position % 2 == $index} {
+                lappend pins $name
+            }
+        }
+        if {![llength $pins]} continue
+        set stretches [free_stretches $layer $edge $low $high]
+        set length 0.0
+        foreach stretch $stretches {
+            set length [expr {$length + [lindex $stretch 1] - [lindex $stretch 0]}]
+        }
+        set pitch [expr {$length / [llength $pins]}]
+        set offset [expr {$pitch / 2}]
+        set stretch 0
+        foreach name $pins {
+            while {$offset > [lindex $stretches $stretch 1] - [lindex $stretches $stretch 0]} {
+                set offset [expr {$offset - ([lindex $stretches $stretch 1] - [lindex $stretches $stretch 0])}]
+                incr stretch
+            }
+            set x [expr {[lindex $stretches $stretch 0] + $offset}]
+            place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+            set offset [expr {$offset + $pitch}]
+        }
     }
 }
 

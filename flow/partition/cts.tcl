@@ -1,0 +1,45 @@
+# Partition clock tree and repair at SS and FF
+
+source flow/common/views.tcl
+
+open_stage_corners 5_place {SS FF}
+source $level_dir/settings.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+# The banks, the payload queue and the flops are sinks of one tree. With the
+# bank clock pins next to the rows, the builder balanced the three groups to
+# within 10 ps of each other; see the clock report below.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    {*}[hook cts_options]
+detailed_placement
+source flow/common/scan_reorder.tcl
+
+# Constraints again on the built tree, for the port budgets
+read_tree_constraints
+estimate_parasitics -placement
+report_clock_groups $report_dir/${level}_cts_clock.txt
+
+# Repair
+hook before_repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# Every SRAM input needs 50 ps of hold, about 4,800 pins here. The platform
+# bars the fractional sizes, and with them the hold buffers (HB*); they are
+# freed for hold repair alone, which then needs far fewer cells.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+repair_design
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage cts {SS FF}
+report_clock_groups $report_dir/${level}_cts_clock_repaired.txt
+
+save_stage 6_cts
