@@ -88,8 +88,12 @@ set_input_delay {*}$core -max $delay $ports
 set_input_delay {*}$core -min 0 $ports
 
 # Core reset
-set_input_delay {*}$core -max [expr {$mode eq "shift" ? 2000 : 0}] [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+# In func rst_n has no input delay: it is asynchronous, and the bound below
+# holds its paths, including those to the handshake outputs that it gates.
+if {$mode eq "shift"} {
+    set_input_delay {*}$core -max 2000 [get_ports rst_n]
+    set_input_delay {*}$core -min 0 [get_ports rst_n]
+}
 
 # Asynchronous resets
 # rst_n and pixN_rst_n assert at any time and are released through the

@@ -2248,7 +2248,11 @@ module twe_tb;
         end
         $display("twe_tb: test %s case %s seed %0d clk period %0.4f ns", test_name, case_name, seed, period_ns);
 
+        // The design's own assertions start only once the power-on reset has
+        // acted, because flops start unknown or random until then.
+        $assertoff;
         env.power_on_reset();
+        $asserton;
         case (test_name)
             "workload": env.run_case("workload", 100, 200, 200);
             "case": env.run_case(case_name, 75, 1, 200);

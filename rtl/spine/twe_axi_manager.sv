@@ -252,6 +252,8 @@ module twe_axi_manager #(
     logic                   data_load;
     logic                   data_drop;
     logic                   data_last;
+    logic                   data_skid_valid;
+    logic                   output_free;
 
     assign order_valid   = order_count != '0;
     assign order_head    = orders[order_read];
@@ -260,7 +262,7 @@ module twe_axi_manager #(
     assign order_index   = order_head[3:2];
     assign order_length  = order_head[1:0];
     assign data_ready    = order_header || beat_ready[order_index[0]];
-    assign data_load     = order_valid && !order_discard && data_ready && (!axi_wvalid || axi_wready);
+    assign data_load     = order_valid && !order_discard && data_ready && !data_skid_valid;
     assign data_drop     = order_valid && order_discard && data_ready;
     assign data_last     = beat_index == order_length;
     assign order_pop     = (data_load || data_drop) && data_last;
@@ -281,17 +283,44 @@ module twe_axi_manager #(
         end
     end
 
-    logic data_clk;
+    // Output and skid registers
+    // wready arrives late in the cycle, so it only steers these two registers.
+    // A beat loaded while the output is stalled waits in the skid register, and
+    // no new beat is loaded while the skid register is full.
+    logic         data_skid_clk;
+    logic         output_clk;
+    logic [255:0] new_data;
+    logic [31:0]  new_strobe;
+    logic [255:0] data_skid;
+    logic [31:0]  data_skid_strobe;
+    logic         data_skid_last;
+
+    assign output_free = !axi_wvalid || axi_wready;
+    assign new_data    = order_header ? header_data[order_index] : beat_head[order_index[0]];
+    assign new_strobe  = order_header ? header_strobe[order_index] : '1;
+
+    twe_clock_gate u_skid_gate (
+        .clk       (clk),
+        .enable    (data_load && !output_free),
+        .scan_en   (scan_en),
+        .gated_clk (data_skid_clk)
+    );
+
+    always_ff @(posedge data_skid_clk) begin
+        data_skid   <= new_data;
+        data_skid_strobe <= new_strobe;
+        data_skid_last   <= data_last;
+    end
 
     twe_clock_gate u_data_gate (
         .clk       (clk),
-        .enable    (data_load),
+        .enable    (output_free && (data_skid_valid || data_load)),
         .scan_en   (scan_en),
-        .gated_clk (data_clk)
+        .gated_clk (output_clk)
     );
 
-    always_ff @(posedge data_clk) begin
-        axi_wdata <= order_header ? header_data[order_index] : beat_head[order_index[0]];
+    always_ff @(posedge output_clk) begin
+        axi_wdata <= data_skid_valid ? data_skid : new_data;
     end
 
     always_ff @(posedge clk) begin
@@ -299,12 +328,16 @@ module twe_axi_manager #(
             axi_wvalid <= 1'b0;
             axi_wstrb  <= '0;
             axi_wlast  <= 1'b0;
+            data_skid_valid <= 1'b0;
+        end else if (output_free) begin
+            axi_wvalid <= data_skid_valid || data_load;
+            data_skid_valid <= 1'b0;
+            if (data_skid_valid || data_load) begin
+                axi_wstrb <= data_skid_valid ? data_skid_strobe : new_strobe;
+                axi_wlast <= data_skid_valid ? data_skid_last : data_last;
+            end
         end else if (data_load) begin
-            axi_wvalid <= 1'b1;
-            axi_wstrb  <= order_header ? header_strobe[order_index] : '1;
-            axi_wlast  <= data_last;
-        end else if (axi_wready) begin
-            axi_wvalid <= 1'b0;
+            data_skid_valid <= 1'b1;
         end
     end
 
@@ -345,7 +378,7 @@ module twe_axi_manager #(
     assign axi_outstanding = outstanding;
 
     // Free to take a new address at once, for the six-cycle check
-    assign address_idle = !axi_awvalid && !skid_valid && order_count < (ORDER_BITS+1)'(ORDERS - 2)
+    assign address_idle = !axi_awvalid && !data_skid_valid && order_count < (ORDER_BITS+1)'(ORDERS - 2)
                        && outstanding < 7'(OUTSTANDING - 2);
 
     assert property (@(posedge clk) disable iff (!rst_n) outstanding <= 7'(OUTSTANDING));
