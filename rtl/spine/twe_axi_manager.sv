@@ -12,7 +12,6 @@ module twe_axi_manager #(
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
-    input  logic                  scan_en,
 
     input  logic [1:0]            request_valid,
     input  logic [1:0]            request_discard,
@@ -286,9 +285,9 @@ module twe_axi_manager #(
     // Output and skid registers
     // wready arrives late in the cycle, so it only steers these two registers.
     // A beat loaded while the output is stalled waits in the skid register, and
-    // no new beat is loaded while the skid register is full.
-    logic         data_skid_clk;
-    logic         output_clk;
+    // no new beat is loaded while the skid register is full. They load through
+    // plain enables rather than clock gates, because a gate's clock pin sits
+    // high in the tree and would leave the late wready no time.
     logic [255:0] new_data;
     logic [31:0]  new_strobe;
     logic [255:0] data_skid;
@@ -299,28 +298,18 @@ module twe_axi_manager #(
     assign new_data    = order_header ? header_data[order_index] : beat_head[order_index[0]];
     assign new_strobe  = order_header ? header_strobe[order_index] : '1;
 
-    twe_clock_gate u_skid_gate (
-        .clk       (clk),
-        .enable    (data_load && !output_free),
-        .scan_en   (scan_en),
-        .gated_clk (data_skid_clk)
-    );
-
-    always_ff @(posedge data_skid_clk) begin
-        data_skid   <= new_data;
-        data_skid_strobe <= new_strobe;
-        data_skid_last   <= data_last;
+    always_ff @(posedge clk) begin
+        if (data_load && !output_free) begin
+            data_skid        <= new_data;
+            data_skid_strobe <= new_strobe;
+            data_skid_last   <= data_last;
+        end
     end
 
-    twe_clock_gate u_data_gate (
-        .clk       (clk),
-        .enable    (output_free && (data_skid_valid || data_load)),
-        .scan_en   (scan_en),
-        .gated_clk (output_clk)
-    );
-
-    always_ff @(posedge output_clk) begin
-        axi_wdata <= data_skid_valid ? data_skid : new_data;
+    always_ff @(posedge clk) begin
+        if (output_free && (data_skid_valid || data_load)) begin
+            axi_wdata <= data_skid_valid ? data_skid : new_data;
+        end
     end
 
     always_ff @(posedge clk) begin

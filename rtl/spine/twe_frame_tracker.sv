@@ -162,12 +162,13 @@ module twe_frame_tracker #(
 
     // Tiles dropped
 
-    // One drop a cycle from each partition, added in three stages: product,
-    // difference, sum.
+    // One drop a cycle from each partition, added in three stages: two half
+    // products, their sum less the entries already written, and the count.
     for (genvar a = 0; a < 2; a++) begin : g_drop
         logic        product_valid;
         logic        product_port;
-        logic [17:0] product;
+        logic [13:0] product_low;
+        logic [13:0] product_high;
         logic [7:0]  product_skipped;
         logic        amount_valid;
         logic        amount_port;
@@ -187,10 +188,11 @@ module twe_frame_tracker #(
 
         always_ff @(posedge clk) begin
             product_port    <= drop_port[a];
-            product         <= drop_rows[a] * drop_tiles[a];
+            product_low     <= drop_rows[a] * drop_tiles[a][3:0];
+            product_high    <= drop_rows[a] * drop_tiles[a][7:4];
             product_skipped <= drop_skipped[a];
             amount_port     <= product_port;
-            amount          <= product - 18'(product_skipped);
+            amount          <= 18'(product_low) + {product_high, 4'd0} - 18'(product_skipped);
         end
 
         assign count = tiles_dropped[2 * a + int'(amount_port)];

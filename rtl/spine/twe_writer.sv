@@ -216,7 +216,6 @@ module twe_writer #(
     ) u_manager (
         .clk                 (clk),
         .rst_n               (rst_n),
-        .scan_en             (scan_en),
         .request_valid       (request_valid),
         .request_discard     (request_discard),
         .request_address     (request_address),
