@@ -61,7 +61,18 @@
   "seconds": 40,
   "instance": "dut.u_partition0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=case +case=random +seed=11",
+   "+test=case +case=drops +seed=12",
+   "+test=case +case=limits +seed=13",
+   "+test=case +case=edge +seed=14",
+   "+test=overrun +seed=5",
+   "+test=eventstall +seed=6",
+   "+test=frames +seed=7",
+   "+test=rules +seed=8",
+   "+test=resets +seed=9",
+   "+test=resetsweep +seed=10",
+   "+test=commands +seed=1"
   ]
  },
  "spec": "doc/interface.rst",

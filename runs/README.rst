@@ -60,3 +60,73 @@ produce the figure.
      - -
      - 79,476 cells, spine 67%
      - `placement trials <r2_placement_trials.rst>`_
+   * - R4
+     - partition
+     - routed, GDS, views
+     - +14.5 (FF +191)
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 67,412 cells, 11,727 um2
+     - `routing <r4_routing.rst>`_
+   * - R4
+     - top
+     - routed, GDS
+     - -439 (FF -129)
+     - -4,482 (both corners)
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 97,587 cells, 19,801 um2
+     - `routing <r4_routing.rst>`_
+   * - S1
+     - partition
+     - whole sign-off of R4
+     - slack check passed
+     - -
+     - -
+     - -
+     - 0 (drc passed)
+     - 67,671 cells, 65.0%
+     - `first partition sign-off <s1_partition_signoff.rst>`_
+   * - B1
+     - both
+     - testbench on the RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12 of 12 runs pass
+     - `testbench <b1_bench.rst>`_
+   * - R5
+     - top
+     - routed, GDS
+     - -64.1 (FF +92.1)
+     - -5,657 (both corners)
+     - +10.3 (FF)
+     - 0
+     - 0
+     - -
+     - `top closure <r5_top_closure.rst>`_
+   * - R6
+     - top
+     - routed, GDS
+     - -31.8 (FF +87.7)
+     - -1,806 (both corners)
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 99,734 cells, 20,187 um2
+     - `top closure <r5_top_closure.rst>`_
+   * - E1
+     - partition
+     - routed, with M5 every 1.8 um over macros and M6 every 2.7 um
+     - +14.5 (FF +180)
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 67,620 cells; IR 0.81% VDD, 1.42% VSS
+     - `first partition sign-off <s1_partition_signoff.rst>`_

@@ -1,9 +1,14 @@
 include = "signoff/twe_partition.limits.toml"
 design = "designs/twe_partition.json"
 
+# The build folder of the level; a run on a saved copy sets it with -D.
+[vars]
+part = "build/flow/twe_partition"
+
 [files]
-synth = "build/flow/twe_partition/1_synth.v"
-def = "build/flow/twe_partition/5_place.def"
+synth = "$part/1_synth.v"
+def = "$part/9_final.def"
+gds = "$part/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -47,3 +52,8 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset is a registered synchronous input with no synchronizer to bypass, so test_mode has no load inside; the pin stays for the boundary that the interface specification gives"

@@ -1,9 +1,15 @@
 include = "signoff/twe_top.limits.toml"
 design = "design.json"
 
+# The build folders of both levels; a run on a saved copy sets them with -D.
+[vars]
+top = "build/flow/twe_top"
+part = "build/flow/twe_partition"
+
 [files]
-synth = "build/flow/twe_top/1_synth.v"
-def = "build/flow/twe_top/5_place.def"
+synth = "$top/1_synth.v"
+def = "$top/9_final.def"
+gds = "$top/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,8 +37,9 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "twe_partition"
-lef = "build/flow/twe_partition/abstract/twe_partition.lef"
-lib = { slow = "build/flow/twe_partition/abstract/twe_partition_SS.lib", typical = "build/flow/twe_partition/abstract/twe_partition_TT.lib", fast = "build/flow/twe_partition/abstract/twe_partition_FF.lib" }
+lef = "$part/abstract/twe_partition.lef"
+gds = "$part/9_final.gds"
+lib = { slow = "$part/abstract/twe_partition_SS.lib", typical = "$part/abstract/twe_partition_TT.lib", fast = "$part/abstract/twe_partition_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
