@@ -1,9 +1,9 @@
 # Tests, checks and sign-off runs
 
 SIGNOFF_RUNS := build/signoff
-CI_STEPS := model-test bench-top early-partition early-top ci-floorplan check-floorplan-bad
+CI_STEPS := model-test bench-top mutants-partition mutants-top early-partition early-top ci-floorplan check-floorplan-bad
 
-.PHONY: test ci ci-floorplan model-test cases-check bench-top early-partition early-top signoff-partition signoff-top signoff
+.PHONY: test ci ci-floorplan mutants-partition mutants-top model-test cases-check bench-top early-partition early-top signoff-partition signoff-top signoff
 
 # Floorplan and scan check of the placed levels
 # It reads the placed DEFs as they stand, so it runs after make place.
@@ -46,6 +46,13 @@ model-test:
 # Testbench on the RTL, as sign-off runs it
 bench-top:
 	signoff run signoff/twe_top.toml --only lock,design,bench --out $(SIGNOFF_RUNS)/ci_bench
+
+# Mutants, drawn from the partition's RTL and from the whole design's
+mutants-partition:
+	signoff run signoff/twe_partition.toml --only lock,mutants --out $(SIGNOFF_RUNS)/ci_mutants_partition
+
+mutants-top:
+	signoff run signoff/twe_top.toml --only lock,mutants --out $(SIGNOFF_RUNS)/ci_mutants_top
 
 # Constraints and taps on the placed databases
 early-partition: partition-place

@@ -46,3 +46,13 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the spine's own chains are stitched after placement; the RTL ties their scan_out bits low"
+
+[[allow]]
+what = "constant_output"
+names = ["axi0_awaddr[0]", "axi0_awaddr[1]", "axi0_awaddr[2]", "axi0_awaddr[3]", "axi0_awaddr[4]", "axi0_awlen[2]", "axi0_awlen[3]", "axi0_awlen[4]", "axi0_awlen[5]", "axi0_awlen[6]", "axi0_awlen[7]", "axi0_awsize", "axi0_awburst", "axi0_awid[2]", "axi0_awid[3]", "axi1_awaddr[0]", "axi1_awaddr[1]", "axi1_awaddr[2]", "axi1_awaddr[3]", "axi1_awaddr[4]", "axi1_awlen[2]", "axi1_awlen[3]", "axi1_awlen[4]", "axi1_awlen[5]", "axi1_awlen[6]", "axi1_awlen[7]", "axi1_awsize", "axi1_awburst", "axi1_awid[2]", "axi1_awid[3]"]
+reason = "AXI fields that the interface specification fixes: 32-byte aligned addresses, bursts of at most four beats, 32-byte beats, INCR bursts, and IDs 0 to 3 on manager 0 and 4 to 7 on manager 1"
+
+[[allow]]
+what = "unread_input"
+names = ["axi0_bid[2]", "axi0_bid[3]", "axi1_bid[2]", "axi1_bid[3]"]
+reason = "a manager's responses carry the IDs of its own four ports, which bits 1 and 0 tell apart"
