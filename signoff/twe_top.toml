@@ -56,3 +56,41 @@ reason = "AXI fields that the interface specification fixes: 32-byte aligned add
 what = "unread_input"
 names = ["axi0_bid[2]", "axi0_bid[3]", "axi1_bid[2]", "axi1_bid[3]"]
 reason = "a manager's responses carry the IDs of its own four ports, which bits 1 and 0 tell apart"
+
+# Clock-domain crossings of the pixel FIFOs and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_fifo.read_live", "g_port[*].u_fifo.write_gray"]
+reason = "the Gray write pointer into clk, and the read side's out-of-reset acknowledge into the pixel domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_port[*].u_fifo.g_entry[*].entry_word"]
+reason = "FIFO words, read into clk only at entries that the synchronized write pointer shows written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["g_port[*].u_fifo.u_read_reset.stage1", "g_port[*].u_fifo.u_read_reset.stage2", "g_port[*].u_fifo.u_write_reset.stage1", "g_port[*].u_fifo.u_write_reset.stage2", "u_reset_control.u_sync.stage1", "u_reset_control.u_sync.stage2"]
+modes = ["func"]
+reason = "rst_n asserts at once into every reset synchronizer and is released through two stages in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix*_rst_n"]
+to = ["g_port[*].u_fifo.u_read_reset.stage1", "g_port[*].u_fifo.u_read_reset.stage2", "g_port[*].u_fifo.u_write_reset.stage1", "g_port[*].u_fifo.u_write_reset.stage2"]
+modes = ["func"]
+reason = "a pixel reset asserts at once into both synchronizers of its FIFO and is released through two stages in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset_control.command_rst_n", "u_reset_control.core_rst_n", "u_reset_control.writer_rst_n"]
+modes = ["func"]
+reason = "assertion path only: the core synchronizer's last stage clears at once and these registered copies of it follow on the next clk edge; release reaches them only through the two synchronizer stages"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "pix*_rst_n"]
+modes = ["shift"]
+reason = "in shift test_mode routes the reset pins around the synchronizers, and they act as clocked inputs under the shift-mode port budget"
