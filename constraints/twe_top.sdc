@@ -69,9 +69,9 @@ set_output_delay {*}$core -min 0 $ports
 
 # Scan ports
 # Chains 4 to 11 belong to pixel domains 0 to 7, all others to clk. In func the
-# test ports carry nothing, so they keep a delay of 0 and a chain end that
-# passes the spine gets the whole cycle.
-set delay [expr {$mode eq "shift" ? 2000 : 0}]
+# test ports carry nothing, so they keep a token delay of 50 ps and a chain end
+# that passes the spine gets nearly the whole cycle.
+set delay [expr {$mode eq "shift" ? 2000 : 50}]
 for {set chain 0} {$chain < 44} {incr chain} {
     if {$chain >= 4 && $chain < 12} {
         set clock [at_mean_arrival pix[expr {$chain - 4}]_clk]

@@ -130,3 +130,13 @@ produce the figure.
      - 0
      - 67,620 cells; IR 0.81% VDD, 1.42% VSS
      - `first partition sign-off <s1_partition_signoff.rst>`_
+   * - S2
+     - top
+     - whole sign-off of R6, incomplete
+     - -30.7 (func SS); shift removal -495
+     - -1,617 (func SS)
+     - shift hold -358
+     - -
+     - -
+     - -
+     - `first top sign-off <s2_top_signoff.rst>`_

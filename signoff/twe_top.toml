@@ -20,12 +20,13 @@ name = "shift"
 sdc = ["constraints/twe_top.sdc"]
 
 # Scan ports carry data only in shift, under the specification's 2.0 ns budget.
-# In func they keep a zero external delay, so their paths are still timed.
+# In func they keep a token external delay of 50 ps, so their paths are still
+# timed.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.050]
+output_ns = [0.0, 0.050]
 
 [[macro]]
 name = "fakeram_256x128"
