@@ -140,3 +140,13 @@ produce the figure.
      - -
      - -
      - `first top sign-off <s2_top_signoff.rst>`_
+   * - E2
+     - partition
+     - routed, with M5 and M6 every 2.7 um and M5 every 1.8 um over macros
+     - +21.6 (FF +184)
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 68,041 cells; IR 0.44% VDD, 0.49% VSS
+     - `first partition sign-off <s1_partition_signoff.rst>`_
