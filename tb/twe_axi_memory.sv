@@ -204,6 +204,36 @@ module twe_axi_memory
         b_waiting = 0;
     endfunction
 
+    // The design's outputs as they stand half a cycle before each rising
+    // edge, which the edge's handshakes use. Reading these copies keeps the
+    // model independent of the order in which a simulator updates the design
+    // and this block at the edge.
+    logic         awvalid_s;
+    logic [3:0]   awid_s;
+    logic [39:0]  awaddr_s;
+    logic [7:0]   awlen_s;
+    logic [2:0]   awsize_s;
+    logic [1:0]   awburst_s;
+    logic         wvalid_s;
+    logic [255:0] wdata_s;
+    logic [31:0]  wstrb_s;
+    logic         wlast_s;
+    logic         bready_s;
+
+    always @(negedge clk) begin
+        awvalid_s = awvalid;
+        awid_s = awid;
+        awaddr_s = awaddr;
+        awlen_s = awlen;
+        awsize_s = awsize;
+        awburst_s = awburst;
+        wvalid_s = wvalid;
+        wdata_s = wdata;
+        wstrb_s = wstrb;
+        wlast_s = wlast;
+        bready_s = bready;
+    end
+
     // Inputs of the design change at the falling edge, away from every flop that samples them,
     // also from flops on derived clocks in a netlist
     always @(posedge clk) begin
@@ -227,48 +257,48 @@ module twe_axi_memory
             next_bresp = 2'd0;
         end else begin
             // Handshake stability
-            if (aw_waiting && (!awvalid || awid != aw_held_id || awaddr != aw_held_address ||
-                               awlen != aw_held_length || awsize != aw_held_size || awburst != aw_held_burst))
+            if (aw_waiting && (!awvalid_s || awid_s != aw_held_id || awaddr_s != aw_held_address ||
+                               awlen_s != aw_held_length || awsize_s != aw_held_size || awburst_s != aw_held_burst))
                 complain("AW channel changed while waiting for AWREADY");
-            if (w_waiting && (!wvalid || wdata != w_held_data || wstrb != w_held_strobe || wlast != w_held_last))
+            if (w_waiting && (!wvalid_s || wdata_s != w_held_data || wstrb_s != w_held_strobe || wlast_s != w_held_last))
                 complain("W channel changed while waiting for WREADY");
-            aw_waiting = awvalid && !awready;
-            aw_held_id = awid;
-            aw_held_address = awaddr;
-            aw_held_length = awlen;
-            aw_held_size = awsize;
-            aw_held_burst = awburst;
-            w_waiting = wvalid && !wready;
-            w_held_data = wdata;
-            w_held_strobe = wstrb;
-            w_held_last = wlast;
+            aw_waiting = awvalid_s && !awready;
+            aw_held_id = awid_s;
+            aw_held_address = awaddr_s;
+            aw_held_length = awlen_s;
+            aw_held_size = awsize_s;
+            aw_held_burst = awburst_s;
+            w_waiting = wvalid_s && !wready;
+            w_held_data = wdata_s;
+            w_held_strobe = wstrb_s;
+            w_held_last = wlast_s;
 
             // Address channel
-            if (awvalid && awready) begin
-                if (awaddr[4:0] != 5'd0)
-                    complain($sformatf("AWADDR %h not 32-byte aligned", awaddr));
-                if (awsize != 3'd5)
-                    complain($sformatf("AWSIZE %0d", awsize));
-                if (awburst != 2'd1)
-                    complain($sformatf("AWBURST %0d", awburst));
-                if (awlen > 8'd3)
-                    complain($sformatf("AWLEN %0d", awlen));
-                if (int'(awaddr[11:0]) + 32 * (int'(awlen) + 1) > 4096)
-                    complain($sformatf("burst at %h of %0d beats crosses 4 KB", awaddr, awlen + 1));
-                if (awid / 4 != 4'(MANAGER))
-                    complain($sformatf("AWID %0d on manager %0d", awid, MANAGER));
-                requests.push_back('{id: awid, address: awaddr, length: (awlen > 8'd3) ? 3 : int'(awlen)});
+            if (awvalid_s && awready) begin
+                if (awaddr_s[4:0] != 5'd0)
+                    complain($sformatf("AWADDR %h not 32-byte aligned", awaddr_s));
+                if (awsize_s != 3'd5)
+                    complain($sformatf("AWSIZE %0d", awsize_s));
+                if (awburst_s != 2'd1)
+                    complain($sformatf("AWBURST %0d", awburst_s));
+                if (awlen_s > 8'd3)
+                    complain($sformatf("AWLEN %0d", awlen_s));
+                if (int'(awaddr_s[11:0]) + 32 * (int'(awlen_s) + 1) > 4096)
+                    complain($sformatf("burst at %h of %0d beats crosses 4 KB", awaddr_s, awlen_s + 1));
+                if (awid_s / 4 != 4'(MANAGER))
+                    complain($sformatf("AWID %0d on manager %0d", awid_s, MANAGER));
+                requests.push_back('{id: awid_s, address: awaddr_s, length: (awlen_s > 8'd3) ? 3 : int'(awlen_s)});
                 outstanding++;
                 if (outstanding > 64)
                     complain($sformatf("%0d writes outstanding", outstanding));
             end
 
             // Data channel
-            if (wvalid && wready)
-                beats.push_back('{data: wdata, strobe: wstrb, last: wlast});
+            if (wvalid_s && wready)
+                beats.push_back('{data: wdata_s, strobe: wstrb_s, last: wlast_s});
 
             // Response channel
-            if (bvalid && bready) begin
+            if (bvalid && bready_s) begin
                 b_waiting = 0;
                 void'(responses[bid].pop_front());
                 outstanding--;

@@ -72,6 +72,57 @@ module twe_tb;
     logic [31:0] rsp_data;
     logic [43:0] scan_out;
 
+    // Pins of the design that the test's class code sets. In Verilator a
+    // write made from class code did not wake the logic behind the pin (seen
+    // on the synthesized netlist, where the command handshake is a gate), so
+    // a module process copies these variables to the pins every 10 ps.
+    // Command words change at the falling clk edge and reach the pins at most
+    // 10 ps later; resets are asynchronous and keep their own timing to 10 ps.
+    logic rst_n_pin = 1'b0;
+    logic pix_rst_n_pin [8];
+    logic cmd_valid_pin = 1'b0;
+    logic [31:0] cmd_data_pin = '0;
+
+    initial begin : pin_relay
+        for (int n = 0; n < 8; n++)
+            pix_rst_n_pin[n] = 1'b0;
+        #0.003;
+        forever begin
+            if (rst_n_pin !== rst_n)
+                rst_n_pin = rst_n;
+            for (int n = 0; n < 8; n++)
+                if (pix_rst_n_pin[n] !== pix_rst_n[n])
+                    pix_rst_n_pin[n] = pix_rst_n[n];
+            if (cmd_valid_pin !== cmd_valid)
+                cmd_valid_pin = cmd_valid;
+            if (cmd_data_pin !== cmd_data)
+                cmd_data_pin = cmd_data;
+            #0.010;
+        end
+    end
+
+    // The design's outputs as they stand half a cycle before each rising
+    // edge. Every check at a rising edge reads these copies, so that it sees
+    // the values that the edge's handshakes use in any simulator and on any
+    // netlist, whatever order it updates flops and the testbench in.
+    logic cmd_ready_s;
+    logic rsp_valid_s;
+    logic [31:0] rsp_data_s;
+    logic awvalid_s [2];
+    logic wvalid_s [2];
+    logic bready_s [2];
+
+    always @(negedge clk) begin
+        cmd_ready_s = cmd_ready;
+        rsp_valid_s = rsp_valid;
+        rsp_data_s = rsp_data;
+        for (int m = 0; m < 2; m++) begin
+            awvalid_s[m] = awvalid[m];
+            wvalid_s[m] = wvalid[m];
+            bready_s[m] = bready[m];
+        end
+    end
+
     // Quiet outputs in reset and the time to cmd_ready
     int edges_in_reset = 0;
     int edges_since_release = 0;
@@ -236,7 +287,7 @@ module twe_tb;
                 cmd_valid = 1'b1;
                 cmd_data = words[i];
                 @(posedge clk);
-                while (cmd_ready !== 1'b1)
+                while (cmd_ready_s !== 1'b1)
                     @(posedge clk);
                 words_owed += owed[i];
             end
@@ -2049,7 +2100,7 @@ module twe_tb;
 
 `define TWE_PIXEL_PORT(n) \
         .pix``n``_clk         (pix_clk[n]), \
-        .pix``n``_rst_n       (pix_rst_n[n]), \
+        .pix``n``_rst_n       (pix_rst_n_pin[n]), \
         .pix``n``_valid       (pix_valid[n]), \
         .pix``n``_data        (pix_data[n]), \
         .pix``n``_line_start  (pix_line_start[n]), \
@@ -2078,7 +2129,7 @@ module twe_tb;
 
     twe_top dut (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (rst_n_pin),
         `TWE_PIXEL_PORT(0)
         `TWE_PIXEL_PORT(1)
         `TWE_PIXEL_PORT(2)
@@ -2089,9 +2140,9 @@ module twe_tb;
         `TWE_PIXEL_PORT(7)
         `TWE_AXI_PORT(0)
         `TWE_AXI_PORT(1)
-        .cmd_valid (cmd_valid),
+        .cmd_valid (cmd_valid_pin),
         .cmd_ready (cmd_ready),
-        .cmd_data  (cmd_data),
+        .cmd_data  (cmd_data_pin),
         .rsp_valid (rsp_valid),
         .rsp_ready (rsp_ready),
         .rsp_data  (rsp_data),
@@ -2108,7 +2159,7 @@ module twe_tb;
     // Memory side
     twe_axi_memory #(.MANAGER(0)) u_memory0 (
         .clk     (clk),
-        .rst_n   (rst_n),
+        .rst_n   (rst_n_pin),
         .awvalid (awvalid[0]),
         .awready (awready[0]),
         .awid    (awid[0]),
@@ -2129,7 +2180,7 @@ module twe_tb;
 
     twe_axi_memory #(.MANAGER(1)) u_memory1 (
         .clk     (clk),
-        .rst_n   (rst_n),
+        .rst_n   (rst_n_pin),
         .awvalid (awvalid[1]),
         .awready (awready[1]),
         .awid    (awid[1]),
@@ -2149,7 +2200,7 @@ module twe_tb;
     );
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n_pin) begin
             edges_in_reset++;
             edges_since_release = 0;
             ready_seen = 1'b0;
@@ -2157,42 +2208,42 @@ module twe_tb;
             edges_in_reset = 0;
             if (!ready_seen) begin
                 edges_since_release++;
-                if (cmd_ready === 1'b1)
+                if (cmd_ready_s === 1'b1)
                     ready_seen = 1'b1;
                 else if (edges_since_release == 10)
                     env.fail("cmd_ready not high within 8 clk cycles of the rst_n release");
             end
         end
         // Registered outputs fall at the first edge after rst_n falls, so they are judged from the second
-        if ((!rst_n && edges_in_reset >= 2) || (rst_n && !ready_seen)) begin
-            if (cmd_ready !== 1'b0 && rst_n === 1'b0)
+        if ((!rst_n_pin && edges_in_reset >= 2) || (rst_n_pin && !ready_seen)) begin
+            if (cmd_ready_s !== 1'b0 && rst_n_pin === 1'b0)
                 env.fail("cmd_ready high while rst_n is low");
-            if (rsp_valid !== 1'b0)
+            if (rsp_valid_s !== 1'b0)
                 env.fail("rsp_valid high in reset or before cmd_ready");
             for (int m = 0; m < 2; m++)
-                if (awvalid[m] !== 1'b0 || wvalid[m] !== 1'b0 || bready[m] !== 1'b0)
+                if (awvalid_s[m] !== 1'b0 || wvalid_s[m] !== 1'b0 || bready_s[m] !== 1'b0)
                     env.fail($sformatf("axi%0d awvalid %b wvalid %b bready %b in reset or before cmd_ready",
-                                   m, awvalid[m], wvalid[m], bready[m]));
+                                   m, awvalid_s[m], wvalid_s[m], bready_s[m]));
         end
     end
 
     always @(posedge clk) begin
         bit next_ready;
-        if (!rst_n) begin
+        if (!rst_n_pin) begin
             response_words.delete();
             words_owed = 0;
             response_waiting = 1'b0;
             next_ready = 1'b0;
         end else begin
-            if (response_waiting && (rsp_valid !== 1'b1 || rsp_data !== response_held))
+            if (response_waiting && (rsp_valid_s !== 1'b1 || rsp_data_s !== response_held))
                 env.fail("response word changed while waiting for rsp_ready");
-            response_waiting = (rsp_valid === 1'b1) && !rsp_ready;
-            response_held = rsp_data;
-            if (rsp_valid === 1'b1 && rsp_ready) begin
+            response_waiting = (rsp_valid_s === 1'b1) && !rsp_ready;
+            response_held = rsp_data_s;
+            if (rsp_valid_s === 1'b1 && rsp_ready) begin
                 if (words_owed == 0)
-                    env.fail($sformatf("response word %h with no packet owed", rsp_data));
+                    env.fail($sformatf("response word %h with no packet owed", rsp_data_s));
                 else begin
-                    response_words.push_back(rsp_data);
+                    response_words.push_back(rsp_data_s);
                     words_owed--;
                 end
             end
