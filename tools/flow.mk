@@ -29,3 +29,6 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(SIM_TOOL) --ve
 # Layout scripts call these hooks for laypnr's own options and steps.
 PNR_HOOKS := tools/pnr_hooks.tcl
 export PNR_HOOKS
+
+# Netlist simulations through the simulator's Verilator front end
+SIM_BUILD = $(SIM_TOOL) verilate
