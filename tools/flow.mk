@@ -32,3 +32,8 @@ export PNR_HOOKS
 
 # Netlist simulations through the simulator's Verilator front end
 SIM_BUILD = $(SIM_TOOL) verilate
+
+# Four-state checks on at most two cores; netlists run without the cells'
+# specify blocks
+SIM_CHECK = $(SIM) --threads 2 --build-threads 1
+SIM_NETLIST = -nospecify

@@ -1,8 +1,10 @@
 # laypnr's own options and steps, called from the layout scripts by hook NAME
 
 # The tree builder spends skew on data paths unless -max_skew bounds it.
+# Pin latencies that a level's script sets ahead of the tree are built as
+# real skew (-latency_as_skew) rather than timed as ideal.
 proc hook_cts_options {} {
-    list -max_skew $::clock_skew_target -max_slew $::clock_slew_target
+    list -max_skew $::clock_skew_target -max_slew $::clock_slew_target -latency_as_skew
 }
 
 
