@@ -186,6 +186,9 @@ module twe_axi_manager #(
         end
     end
 
+    // The address fields load whenever the output is free, so that awready
+    // only selects between holding and loading. With nothing to issue they
+    // take the arbiter's pick while awvalid falls, which AXI ignores.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             axi_awvalid <= 1'b0;
@@ -194,15 +197,9 @@ module twe_axi_manager #(
             port_q      <= 2'd0;
         end else if (out_free) begin
             axi_awvalid <= skid_valid || address_issue;
-            if (skid_valid) begin
-                address_q <= skid_address;
-                length_q  <= skid_length;
-                port_q    <= skid_port;
-            end else if (address_issue) begin
-                address_q <= pick_address;
-                length_q  <= pick_length;
-                port_q    <= pick_port;
-            end
+            address_q   <= skid_valid ? skid_address : pick_address;
+            length_q    <= skid_valid ? skid_length : pick_length;
+            port_q      <= skid_valid ? skid_port : pick_port;
         end
     end
 
@@ -283,9 +280,12 @@ module twe_axi_manager #(
     end
 
     // Output and skid registers
-    // wready arrives late in the cycle, so it only steers these two registers.
-    // A beat loaded while the output is stalled waits in the skid register, and
-    // no new beat is loaded while the skid register is full. They load through
+    // wready arrives late in the cycle, so it only selects between holding and
+    // loading the output registers. The skid register follows the new beat
+    // while it is empty and holds the beat that found the output stalled; no
+    // new beat is loaded while it is full. The output loads whenever it is
+    // free, with nothing to send too, since AXI ignores the data while wvalid
+    // is low; wlast then falls, so that it is never unknown. Both load through
     // plain enables rather than clock gates, because a gate's clock pin sits
     // high in the tree and would leave the late wready no time.
     logic [255:0] new_data;
@@ -299,7 +299,7 @@ module twe_axi_manager #(
     assign new_strobe  = order_header ? header_strobe[order_index] : '1;
 
     always_ff @(posedge clk) begin
-        if (data_load && !output_free) begin
+        if (!data_skid_valid) begin
             data_skid        <= new_data;
             data_skid_strobe <= new_strobe;
             data_skid_last   <= data_last;
@@ -307,7 +307,7 @@ module twe_axi_manager #(
     end
 
     always_ff @(posedge clk) begin
-        if (output_free && (data_skid_valid || data_load)) begin
+        if (output_free) begin
             axi_wdata <= data_skid_valid ? data_skid : new_data;
         end
     end
@@ -321,10 +321,8 @@ module twe_axi_manager #(
         end else if (output_free) begin
             axi_wvalid <= data_skid_valid || data_load;
             data_skid_valid <= 1'b0;
-            if (data_skid_valid || data_load) begin
-                axi_wstrb <= data_skid_valid ? data_skid_strobe : new_strobe;
-                axi_wlast <= data_skid_valid ? data_skid_last : data_last;
-            end
+            axi_wstrb <= data_skid_valid ? data_skid_strobe : new_strobe;
+            axi_wlast <= data_skid_valid ? data_skid_last : data_load && data_last;
         end else if (data_load) begin
             data_skid_valid <= 1'b1;
         end
