@@ -1,5 +1,7 @@
 # Tests, checks and sign-off runs
 
+include checks/layout.mk checks/reset.mk
+
 SIGNOFF_RUNS := build/signoff
 CI_STEPS := model-test bench-top mutants-partition mutants-top early-partition early-top ci-floorplan check-floorplan-bad
 
