@@ -37,3 +37,13 @@ SIM_BUILD = $(SIM_TOOL) verilate
 # specify blocks
 SIM_CHECK = $(SIM) --threads 2 --build-threads 1
 SIM_NETLIST = -nospecify
+
+# Compiled netlist benches: build folder, top module, include folder, file
+# list. The program is FOLDER/bench, and SIM_BENCH_ZEROS or SIM_BENCH_ONES
+# sets the start state of its registers.
+sim_build_bench = $(SIM_BUILD) --binary --timing -j 3 --Mdir $(1) --top-module $(2) -I$(3) -f $(4) -o bench
+SIM_BENCH_ZEROS := +verilator+rand+reset+0
+SIM_BENCH_ONES := +verilator+rand+reset+1
+
+# Four-state bench run on three threads: top module, include folder, file list
+sim_run_bench = $(SIM) --threads 3 --top $(1) -I$(2) -f $(3)
