@@ -1,6 +1,6 @@
 # Tests, checks and sign-off runs
 
-include checks/layout.mk checks/reset.mk
+include checks/layout.mk checks/reset.mk checks/scan.mk checks/gate.mk
 
 SIGNOFF_RUNS := build/signoff
 CI_STEPS := model-test bench-top mutants-partition mutants-top early-partition early-top ci-floorplan check-floorplan-bad

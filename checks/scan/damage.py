@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""Writes a copy of the top netlist with a late scan_en into one partition copy and two swapped chain links."""
+
+import argparse
+import re
+import sys
+
+
+def statement_span(text, name):
+    """Start and end of the instance statement of a cell with the given name."""
+    match = re.search(rf"^\s*\S+\s+{re.escape(name)}\s+\(", text, re.M)
+    if not match:
+        raise SystemExit(f"no instance {name} in the netlist")
+    return match.start(), text.index(";", match.end())
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--top", required=True, help="top netlist")
+    parser.add_argument("--order", required=True, help="chain order that the trace wrote for the top")
+    parser.add_argument("--copy", type=int, default=2, help="partition copy whose scan_en is delayed")
+    parser.add_argument("--chain", type=int, default=5, help="chain whose links are swapped")
+    parser.add_argument("--positions", type=int, nargs=2, default=(100, 300), help="flops whose SI links swap")
+    parser.add_argument("--chains-per-copy", type=int, default=8)
+    parser.add_argument("--first-copy-chain", type=int, default=12)
+    parser.add_argument("--out", required=True, help="damaged netlist")
+    parser.add_argument("--expected", required=True, help="failures that the check must report")
+    arguments = parser.parse_args()
+
+    with open(arguments.top) as handle:
+        text = handle.read()
+
+    # Late scan_en into one partition copy
+    copy = f"u_partition{arguments.copy}"
+    start, end = statement_span(text, copy)
+    instance = text[start:end]
+    enable = re.search(r"\.scan_en\(\s*([^\s)]+)\s*\)", instance)
+    late = (f" wire scan_en_late_n;\n wire scan_en_late;\n"
+            f" DFFHQNx1_ASAP7_75t_R scan_en_delay (.CLK(clk),\n    .D({enable.group(1)}),\n    .QN(scan_en_late_n));\n"
+            f" INVx1_ASAP7_75t_R scan_en_delay_inverter (.A(scan_en_late_n),\n    .Y(scan_en_late));\n")
+    instance = instance[:enable.start()] + ".scan_en(scan_en_late)" + instance[enable.end():]
+    text = text[:start] + "\n" + late + instance.lstrip("\n") + text[end:]
+
+    # Two SI links of one chain swapped
+    names = {}
+    with open(arguments.order) as handle:
+        for line in handle:
+            chain, position, name = line.split(maxsplit=2)
+            if int(chain) == arguments.chain and int(position) in arguments.positions:
+                names[int(position)] = name.strip()
+    if len(names) != 2 or any(name.startswith("u_partition") for name in names.values()):
+        raise SystemExit(f"chain {arguments.chain} has no top-level flops at positions {arguments.positions}")
+    links = {}
+    for position, name in names.items():
+        start, end = statement_span(text, name)
+        links[position] = re.search(r"\.SI\(\s*([^\s)]+)\s*\)", text[start:end]).group(1)
+    first, second = sorted(names)
+    for position, other in ((first, second), (second, first)):
+        start, end = statement_span(text, names[position])
+        body = re.sub(r"\.SI\(\s*[^\s)]+\s*\)", f".SI({links[other]})", text[start:end])
+        text = text[:start] + body + text[end:]
+
+    with open(arguments.out, "w") as handle:
+        handle.write(text)
+
+    copy_chains = range(arguments.first_copy_chain + arguments.chains_per_copy * arguments.copy,
+                        arguments.first_copy_chain + arguments.chains_per_copy * (arguments.copy + 1))
+    # The late copy's chains and the cut chain may also fail the flush,
+    # depending on the start state, but no other chain may fail.
+    with open(arguments.expected, "w") as handle:
+        handle.write(f"required trace chain {arguments.chain}\n")
+        handle.write("required trace design\n")
+        for chain in copy_chains:
+            handle.write(f"required capture chain {chain}\n")
+        for chain in [arguments.chain, *copy_chains]:
+            for kind in ("trace", "flush", "capture"):
+                handle.write(f"allowed {kind} chain {chain}\n")
+    print(f"{copy} takes scan_en through scan_en_delay; chain {arguments.chain} swaps the links of "
+          f"{names[first]} and {names[second]}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,169 @@
+// Scan shift and capture testbench for a routed netlist
+// Every chain is loaded with its own pseudo-random pattern, the design takes
+// one capture clock with scan_en low, and the chains are unloaded while a
+// second pattern goes in. Both patterns must come out of scan_out after as
+// many shifts as the chain has flops, with the chain's parity. The captured
+// bits are written to a file and compared with the reference run (+reference),
+// in which every scan flop and clock gate takes scan_en from the testbench.
+`timescale 1ns / 1ps
+
+module scan_tb;
+
+    `include "chains.svh"
+
+    localparam int MARGIN = 256;
+    localparam int SHIFTS = LONGEST + MARGIN;
+    localparam int WINDOW = 64;
+    localparam int LIMIT = 2 * SHIFTS + 16;
+
+    logic clock = 1'b0;
+    logic scan_enable = 1'b1;
+    logic [CHAINS-1:0] scan_in = '0;
+    wire [CHAINS-1:0] scan_out;
+
+    `include "dut.svh"
+
+    always #5ns clock = ~clock;
+
+    bit load_in [CHAINS][SHIFTS];
+    bit unload_in [CHAINS][SHIFTS];
+    logic load_out [CHAINS][SHIFTS + 1];
+    logic unload_out [CHAINS][SHIFTS];
+
+    // Patterns, one xorshift generator a chain
+    function automatic void fill(int seed);
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            bit [31:0] state = 32'h9e3779b9 ^ (seed * 32'd7919 + chain * 32'd104729 + 1);
+            for (int shift = 0; shift < 2 * SHIFTS; shift++) begin
+                state ^= state << 13;
+                state ^= state >> 17;
+                state ^= state << 5;
+                if (shift < SHIFTS)
+                    load_in[chain][shift] = state[31];
+                else
+                    unload_in[chain][shift - SHIFTS] = state[31];
+            end
+        end
+    endfunction
+
+    // Delay and parity with which the last loaded bits come out, or -1
+    function automatic int find_length(int chain, output bit parity);
+        for (int delay = 1; delay <= SHIFTS - WINDOW; delay++) begin
+            for (int invert = 0; invert < 2; invert++) begin
+                int matched = 0;
+                for (int shift = SHIFTS - WINDOW + 1; shift <= SHIFTS; shift++) begin
+                    if (load_out[chain][shift] !== (load_in[chain][shift - delay] ^ invert[0]))
+                        break;
+                    matched++;
+                end
+                if (matched == WINDOW) begin
+                    parity = invert[0];
+                    return delay;
+                end
+            end
+        end
+        parity = 1'b0;
+        return -1;
+    endfunction
+
+    function automatic void set_enable(logic value);
+        scan_enable = value;
+        scan_override::scan_enable = value;
+    endfunction
+
+    task automatic run();
+        int seed = 1;
+        string capture_file = "capture.txt";
+        int failed = 0;
+        int handle;
+
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("capture=%s", capture_file));
+        scan_override::active = $test$plusargs("reference");
+        fill(seed);
+        set_enable(1'b1);
+
+        // Load
+        for (int shift = 0; shift <= SHIFTS; shift++) begin
+            if (shift > 0)
+                @(negedge clock);
+            for (int chain = 0; chain < CHAINS; chain++)
+                load_out[chain][shift] = scan_out[chain];
+            if (shift < SHIFTS)
+                for (int chain = 0; chain < CHAINS; chain++)
+                    scan_in[chain] = load_in[chain][shift];
+        end
+
+        // Capture: scan_en low for exactly one rising edge
+        set_enable(1'b0);
+        @(negedge clock);
+        set_enable(1'b1);
+
+        // Unload
+        for (int shift = 0; shift < SHIFTS; shift++) begin
+            if (shift > 0)
+                @(negedge clock);
+            for (int chain = 0; chain < CHAINS; chain++)
+                unload_out[chain][shift] = scan_out[chain];
+            for (int chain = 0; chain < CHAINS; chain++)
+                scan_in[chain] = unload_in[chain][shift];
+        end
+
+        // Flush results
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            int length = LENGTH[chain] > 0 ? LENGTH[chain] : 1;
+            int bits = 0;
+            int mismatches = 0;
+            int unknown = 0;
+            int changed = 0;
+            int found;
+            bit found_parity;
+            for (int shift = length; shift <= SHIFTS; shift++) begin
+                bits++;
+                unknown += $isunknown(load_out[chain][shift]);
+                mismatches += load_out[chain][shift] !== (load_in[chain][shift - length] ^ PARITY[chain]);
+            end
+            for (int shift = length; shift < SHIFTS; shift++) begin
+                bits++;
+                unknown += $isunknown(unload_out[chain][shift]);
+                mismatches += unload_out[chain][shift] !== (unload_in[chain][shift - length] ^ PARITY[chain]);
+            end
+            // Captured bits against what one more shift would have left
+            for (int shift = 0; shift < length; shift++)
+                changed += unload_out[chain][shift] !==
+                           (load_in[chain][shift < length - 1 ? SHIFTS - length + 1 + shift : SHIFTS - 1] ^ PARITY[chain]);
+            found = mismatches ? find_length(chain, found_parity) : length;
+            if (!mismatches)
+                found_parity = PARITY[chain];
+            if (mismatches || unknown)
+                failed++;
+            $display("chain %0d length %0d found %0d parity %0d found %0d bits %0d mismatches %0d unknown %0d changed %0d",
+                     chain, length, found, PARITY[chain], found_parity, bits, mismatches, unknown, changed);
+        end
+
+        // Captured bits, the flop nearest scan_out first
+        handle = $fopen(capture_file, "w");
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            $fwrite(handle, "chain %0d ", chain);
+            for (int shift = 0; shift < LENGTH[chain]; shift++)
+                $fwrite(handle, "%b", unload_out[chain][shift]);
+            $fwrite(handle, "\n");
+        end
+        $fclose(handle);
+
+        if (failed)
+            $fatal(1, "scan flush failed on %0d chains", failed);
+        $display("scan flush passed on %0d chains", CHAINS);
+        $finish;
+    endtask
+
+    initial
+        run();
+
+    initial begin
+        repeat (LIMIT)
+            @(posedge clock);
+        $fatal(1, "watchdog: no end after %0d clock cycles", LIMIT);
+    end
+
+endmodule
