@@ -1,8 +1,9 @@
 // Asynchronous FIFO that carries one pixel port into the core clock. The eight
 // entries and the Gray write pointer live in the pixel domain, and the core side
-// reads one beat a cycle while the synchronized pointer shows data. Either reset
-// pin resets both sides at once, and after the release the write side waits for
-// the read side's acknowledge, so that no beat from before the reset is read.
+// reads one beat a cycle while the synchronized pointer shows data. The pixel
+// reset pin or the core reset resets both sides at once, and after the release
+// the write side waits for the read side's acknowledge, so that no beat from
+// before the reset is read.
 // Each reset is announced to the partition with out_abort before any new beat.
 module twe_pixel_fifo (
     input  logic        pixel_clk,

@@ -1,6 +1,6 @@
 // Core reset synchronizer and the registered copies of it that the spine and
-// the partitions use, with separate copies for the command unit and each writer
-// to split the fanout. Partition resets get one flop next to the pin and, for
+// the partitions use, with separate copies for the command unit, each writer
+// and the pixel FIFOs to split the fanout. Partition resets get one flop next to the pin and, for
 // the south partitions, one more halfway up the spine. The pixel FIFOs leave
 // reset two cycles after the spine logic, so that their abort pulse reaches
 // every partition after the partition itself has left reset.
@@ -12,6 +12,7 @@ module twe_reset_control (
     output logic       core_rst_n,
     output logic       command_rst_n,
     output logic [1:0] writer_rst_n,
+    output logic       fifo_core_rst_n,
     output logic       fifo_rst_n,
     output logic [3:0] partition_rst_n
 );
@@ -30,10 +31,13 @@ module twe_reset_control (
     // Handshake pins drop as soon as rst_n does, ahead of the registered copies.
     assign port_rst_n = sync_rst_n;
 
+    // The pixel FIFOs take their core reset from a copy too, so that rst_n
+    // itself stays at the north end with the handshake pins it drops.
     always_ff @(posedge clk) begin
-        core_rst_n    <= sync_rst_n;
-        command_rst_n <= sync_rst_n;
-        writer_rst_n  <= {2{sync_rst_n}};
+        core_rst_n      <= sync_rst_n;
+        command_rst_n   <= sync_rst_n;
+        writer_rst_n    <= {2{sync_rst_n}};
+        fifo_core_rst_n <= sync_rst_n;
     end
 
     // FIFO read sides

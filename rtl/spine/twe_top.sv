@@ -142,6 +142,7 @@ module twe_top (
     logic       core_rst_n;
     logic       command_rst_n;
     logic [1:0] writer_rst_n;
+    logic       fifo_core_rst_n;
     logic       fifo_rst_n;
     logic [3:0] partition_rst_n;
 
@@ -153,6 +154,7 @@ module twe_top (
         .core_rst_n      (core_rst_n),
         .command_rst_n   (command_rst_n),
         .writer_rst_n    (writer_rst_n),
+        .fifo_core_rst_n (fifo_core_rst_n),
         .fifo_rst_n      (fifo_rst_n),
         .partition_rst_n (partition_rst_n)
     );
@@ -195,7 +197,7 @@ module twe_top (
             .pixel_valid (pixel_valid[n]),
             .pixel_word  (pixel_word[n]),
             .clk         (clk),
-            .rst_n       (rst_n),
+            .rst_n       (fifo_core_rst_n),
             .fifo_rst_n  (fifo_rst_n),
             .scan_en     (scan_en),
             .test_mode   (test_mode),
