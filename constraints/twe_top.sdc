@@ -31,8 +31,11 @@ set_timing_derate -late 1.05 -net_delay
 
 # Test controls
 # Scan enable and the reset bypass are held high in shift and low in func.
+# During shift the tester also holds every reset pin high: test_mode routes
+# the raw pins to the registers, so a reset pulse would clear the chains.
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports {scan_en test_mode}]
+    set_case_analysis 1 [get_ports {rst_n pix*_rst_n}]
 } else {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
@@ -41,8 +44,17 @@ if {$mode eq "shift"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Port budgets count from the mean clock arrival at the spine's registers. A
+# flat run, in which the partitions' registers are the top's too, names the
+# spine's reference pin of each clock in port_reference.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
+proc port_clock {clock} {
+    if {[info exists ::port_reference($clock)]} {
+        return [list -clock $clock -reference_pin [get_pins $::port_reference($clock)]]
+    }
+    at_mean_arrival $clock
+}
+set core [port_clock clk]
 
 proc inputs {patterns} {
     get_ports -filter "direction == input" $patterns
@@ -53,7 +65,7 @@ proc outputs {patterns} {
 
 # Pixel ports
 for {set n 0} {$n < 8} {incr n} {
-    set pixel [at_mean_arrival pix${n}_clk]
+    set pixel [port_clock pix${n}_clk]
     set ports [inputs "pix${n}_rst_n pix${n}_valid pix${n}_data* pix${n}_line_* pix${n}_frame_* pix${n}_vc*"]
     set_input_delay {*}$pixel -max [expr {$mode eq "shift" ? 2000 : 445}] $ports
     set_input_delay {*}$pixel -min 0 $ports
@@ -74,7 +86,7 @@ set_output_delay {*}$core -min 0 $ports
 set delay [expr {$mode eq "shift" ? 2000 : 50}]
 for {set chain 0} {$chain < 44} {incr chain} {
     if {$chain >= 4 && $chain < 12} {
-        set clock [at_mean_arrival pix[expr {$chain - 4}]_clk]
+        set clock [port_clock pix[expr {$chain - 4}]_clk]
     } else {
         set clock $core
     }
@@ -87,25 +99,20 @@ set ports [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max $delay $ports
 set_input_delay {*}$core -min 0 $ports
 
-# Core reset
-# In func rst_n has no input delay: it is asynchronous, and the bound below
-# holds its paths, including those to the handshake outputs that it gates.
-if {$mode eq "shift"} {
-    set_input_delay {*}$core -max 2000 [get_ports rst_n]
-    set_input_delay {*}$core -min 0 [get_ports rst_n]
-}
-
 # Asynchronous resets
-# rst_n and pixN_rst_n assert at any time and are released through the
-# synchronizers, so in func every path from them is bounded to one core period
-# and has no hold check. In shift, test_mode routes the raw pins to the
-# registers as ordinary clocked inputs.
+# rst_n has no input delay: it asserts at any time and is released through the
+# synchronizers, so every path from it, including those to the handshake
+# outputs that it gates, is bounded to one core period and has no hold check.
+# pixN_rst_n keeps its pixel port budget and is timed as a clocked input of its
+# own domain. Its paths into clk registers (the FIFO's read-side reset
+# synchronizer) cross clocks and get the same bound as rst_n.
 if {$mode eq "func"} {
     set_max_delay 689.6 -ignore_clock_latency -from [get_ports rst_n]
     set_false_path -hold -from [get_ports rst_n]
+    set core_registers [all_registers -clock clk]
     for {set n 0} {$n < 8} {incr n} {
-        set_max_delay 689.6 -ignore_clock_latency -from [get_ports pix${n}_rst_n]
-        set_false_path -hold -from [get_ports pix${n}_rst_n]
+        set_max_delay 689.6 -ignore_clock_latency -from [get_ports pix${n}_rst_n] -to $core_registers
+        set_false_path -hold -from [get_ports pix${n}_rst_n] -to $core_registers
     }
 }
 
