@@ -9,6 +9,21 @@ set_dont_use $dont_use_cells
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
+# Port registers a little late
+# Sign-off holds every register on a port path to within 30 ps of its clock's
+# mean arrival, and the routed trees brought the north-edge AXI and command
+# registers in up to 29 ps early (run R7). The clk registers that capture
+# from an input port are aimed 8 ps after the rest of the tree. At 15 ps their
+# short internal paths needed hold buffers in front of D, on the port path
+# (run R8).
+source $level_dir/port_registers.tcl
+set port_latency 8.0
+dict for {pin role} [port_registers {[acr]*}] {
+    if {$role eq "capture"} {
+        set_clock_latency $port_latency [get_pins $pin]
+    }
+}
+
 # The trunk runs from the north-edge pin down the spine. The partitions' clock
 # pins are sinks whose views give the tree below them (max_clock_tree_path),
 # so the builder reaches them that much earlier than the spine's flops.

@@ -85,4 +85,40 @@ source flow/top/pdn.tcl
 # straps, which cross the north and south edges.
 source flow/top/pins.tcl
 
+# Core reset synchronizer by the rst_n pin
+# rst_n clears the synchronizer at once, and its output drops the handshake
+# outputs on the north edge within one core period less their 310 ps budget.
+# Left to the placer, the synchronizer went to the middle of the spine and
+# the path took 480 ps (run R8). Its flops are kept in a region beside the
+# pin, and so are the inverters and buffers that synthesis put on rst_n:
+# with the synchronizer alone there, the inverter that also serves the eight
+# FIFO resets sat at the south edge, and rst_n reached the synchronizer
+# through the whole spine and back (run R10).
+set reset_region [odb::dbRegion_create $block reset_sync]
+set middle [expr {($spine_west + $spine_east) / 2.0}]
+odb::dbBox_create $reset_region \
+    [expr {round(($middle - 10.0) * $dbu)}] [expr {round(($die_height - 20.0) * $dbu)}] \
+    [expr {round(($middle + 10.0) * $dbu)}] [expr {round($die_height * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[string match {u_reset_control.u_sync.*} [$inst getName]]} {
+        $reset_region addInst $inst
+    }
+}
+set nets [list [[$block findBTerm rst_n] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} continue
+        $reset_region addInst $inst
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+}
+puts "reset region: [llength [$reset_region getRegionInsts]] instances"
+
 save_stage 2_floorplan

@@ -96,10 +96,10 @@ set spine_middle [expr {($spine_west + $spine_east) / 2}]
 set edge_room 1.0
 
 # South: pixel ports 0 to 3 in the west half, 4 to 7 in the east half, with
-# the resets and scan ports between them
+# the scan ports between them
 set west_pixels [port_names {pix0_* pix1_* pix2_* pix3_*}]
 set east_pixels [port_names {pix4_* pix5_* pix6_* pix7_*}]
-set test [port_names {rst_n scan_* test_mode}]
+set test [port_names {scan_* test_mode}]
 set pixel_share [expr {($spine_width - 2 * $edge_room) / ([llength $west_pixels] + [llength $east_pixels] + [llength $test])}]
 set test_low [expr {$spine_middle - $pixel_share * [llength $test] / 2}]
 set test_high [expr {$spine_middle + $pixel_share * [llength $test] / 2}]
@@ -108,10 +108,12 @@ place_along $test south $test_low $test_high
 place_along $east_pixels south $test_high [expr {$spine_east - $edge_room}]
 
 # North: AXI manager 0 in the west half, manager 1 in the east half, and the
-# command and response streams with the clock between them
+# command and response streams with the clock between them. rst_n stands
+# among them, because it drops the handshake outputs on this edge at once,
+# within one core period less their 310 ps budget.
 set manager0 [port_names {axi0_*}]
 set manager1 [port_names {axi1_*}]
-set commands [port_names {cmd_* rsp_*}]
+set commands [port_names {cmd_* rsp_* rst_n}]
 set half [expr {[llength $commands] / 2}]
 set share [expr {($spine_width - 2 * $edge_room) / ([llength $manager0] + [llength $manager1] + [llength $commands] + 1)}]
 set commands_low [expr {$spine_middle - $share * ([llength $commands] + 1) / 2}]
