@@ -27,8 +27,20 @@ if {$stage eq "9_final"} {
 }
 
 write_timing_model -library_name twe_partition_$corner -cell_name twe_partition $view_dir/twe_partition_$corner.lib
+# The top places two partitions mirrored (MY), which the abstract allows only
+# with a SYMMETRY statement; the writer gives none.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/twe_partition.lef
+    set lef $view_dir/twe_partition.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    set file [open $lef]
+    set text [read $file]
+    close $file
+    if {![regsub {(\n\s*SIZE [^;]*;)} $text "\\1\n  SYMMETRY X Y ;" text]} {
+        error "no SIZE statement in $lef"
+    }
+    set file [open $lef w]
+    puts -nonewline $file $text
+    close $file
 }
 
 # Clock figures of the view's corner

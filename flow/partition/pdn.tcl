@@ -28,3 +28,29 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# Supply pins on M6 only
+# The rails and the M5 straps end at the die edge, where the grid also made
+# pin shapes of them. The top reaches the partition only through its M6
+# straps, so each supply pin is made again from its M6 shapes alone; the wires
+# stay.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    set shapes {}
+    set status PLACED
+    foreach bpin [$bterm getBPins] {
+        set status [$bpin getPlacementStatus]
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "M6"} {
+                lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $shapes {
+        odb::dbBox_create $bpin {*}$shape
+    }
+    $bpin setPlacementStatus $status
+    puts "[$bterm getName]: [llength $shapes] pin shapes on M6"
+}
