@@ -27,3 +27,12 @@ proc hook_after_global_route {} {
     estimate_parasitics -global_routing
 }
 
+
+# Routed repair: repair on extracted parasitics, routing the changed nets
+# again round by round, with the level's margins.
+proc hook_routed_repair {} {
+    lassign [split $::signal_layers -] bottom top
+    repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
+        -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
+        -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+}
