@@ -139,7 +139,13 @@ $(PART)/8_route.sum: $(PART)/7_groute.odb flow/common/detail_route.tcl flow/part
 $(PART)/8_route.odb: $(PART)/8_route.sum
 	$(call run_layout,twe_partition,$(PART),flow/common/detail_route.tcl,$(PART)/8_route.log)
 
-$(PART)/9_final.sum: $(PART)/8_route.odb flow/common/final.tcl flow/common/typical_clock.tcl flow/partition/settings.tcl \
+$(PART)/8_eco.sum: $(PART)/8_route.odb flow/common/eco.tcl flow/partition/settings.tcl \
+		$(COMMON_TCL) constraints/twe_partition.sdc FORCE
+	$(hash_inputs)
+$(PART)/8_eco.odb: $(PART)/8_eco.sum
+	$(call run_layout,twe_partition,$(PART),flow/common/eco.tcl,$(PART)/8_eco.log)
+
+$(PART)/9_final.sum: $(PART)/8_eco.odb flow/common/final.tcl flow/common/typical_clock.tcl flow/partition/settings.tcl \
 		$(COMMON_TCL) constraints/twe_partition.sdc FORCE
 	$(hash_inputs)
 $(PART)/9_final.odb: $(PART)/9_final.sum
@@ -194,7 +200,8 @@ $(TOP)/5_place.odb: $(TOP)/5_place.sum
 $(REPORTS)/twe_top_place.txt: $(TOP)/5_place.odb flow/common/report.tcl
 	$(call run_layout,twe_top,$(TOP),flow/common/report.tcl,$(TOP)/5_report.log)
 
-$(TOP)/6_cts.sum: $(TOP)/5_place.odb $(BLOCK)/twe_partition_SS.lib flow/top/cts.tcl flow/top/tree_margins.tcl flow/common/scan_reorder.tcl \
+$(TOP)/6_cts.sum: $(TOP)/5_place.odb $(BLOCK)/twe_partition_SS.lib flow/top/cts.tcl flow/top/port_registers.tcl flow/top/tree_margins.tcl \
+		flow/common/scan_reorder.tcl \
 		flow/top/settings.tcl \
 		$(COMMON_TCL) constraints/twe_top.sdc FORCE
 	$(hash_inputs)
@@ -213,7 +220,13 @@ $(TOP)/8_route.sum: $(TOP)/7_groute.odb flow/common/detail_route.tcl flow/top/tr
 $(TOP)/8_route.odb: $(TOP)/8_route.sum
 	$(call run_layout,twe_top,$(TOP),flow/common/detail_route.tcl,$(TOP)/8_route.log)
 
-$(TOP)/9_final.sum: $(TOP)/8_route.odb flow/common/final.tcl flow/top/tree_margins.tcl flow/common/typical_clock.tcl flow/top/settings.tcl \
+$(TOP)/8_eco.sum: $(TOP)/8_route.odb flow/common/eco.tcl flow/top/tree_margins.tcl flow/top/settings.tcl \
+		$(COMMON_TCL) constraints/twe_top.sdc FORCE
+	$(hash_inputs)
+$(TOP)/8_eco.odb: $(TOP)/8_eco.sum
+	$(call run_layout,twe_top,$(TOP),flow/common/eco.tcl,$(TOP)/8_eco.log)
+
+$(TOP)/9_final.sum: $(TOP)/8_eco.odb flow/common/final.tcl flow/top/tree_margins.tcl flow/common/typical_clock.tcl flow/top/settings.tcl \
 		$(COMMON_TCL) constraints/twe_top.sdc FORCE
 	$(hash_inputs)
 $(TOP)/9_final.odb: $(TOP)/9_final.sum

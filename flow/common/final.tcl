@@ -2,7 +2,7 @@
 
 source flow/common/views.tcl
 
-open_stage_corners 8_route {SS FF}
+open_stage_corners 8_eco {SS FF}
 source $level_dir/settings.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
