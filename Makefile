@@ -1,6 +1,7 @@
 # Attock-TWE build
 
 include tools/flow.mk
+include tools/equiv.mk
 
 FLOW := build/flow
 PART := $(FLOW)/twe_partition
