@@ -1,11 +1,12 @@
 # Tests, checks and sign-off runs
 
-include checks/layout.mk checks/reset.mk checks/scan.mk checks/gate.mk
+include checks/layout.mk checks/reset.mk checks/scan.mk checks/gate.mk checks/flat.mk
 
 SIGNOFF_RUNS := build/signoff
-CI_STEPS := model-test bench-top mutants-partition mutants-top early-partition early-top ci-floorplan check-floorplan-bad
+CI_STEPS := model-test bench-top mutants-partition mutants-top early-partition early-top ci-floorplan check-floorplan-bad \
+	flow-final flow-gate flow-gate-bad equiv equiv-bad check-final check-final-bad reset-x reset-x-bad scan-sim scan-sim-bad
 
-.PHONY: test ci ci-floorplan mutants-partition mutants-top model-test cases-check bench-top early-partition early-top signoff-partition signoff-top signoff
+.PHONY: test ci ci-floorplan mutants-partition mutants-top model-test cases-check bench-top early-partition early-top flow-final signoff-partition signoff-top signoff
 
 # Floorplan and scan check of the placed levels
 # It reads the placed DEFs as they stand, so it runs after make place.
@@ -45,9 +46,12 @@ model-test:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
 
-# Testbench on the RTL, as sign-off runs it
+# Testbench and coverage on the RTL, as sign-off runs them
 bench-top:
-	signoff run signoff/twe_top.toml --only lock,design,bench --out $(SIGNOFF_RUNS)/ci_bench
+	signoff run signoff/twe_top.toml --only lock,design,bench,coverage --out $(SIGNOFF_RUNS)/ci_bench
+
+# Both levels through detailed routing, fill and extraction, with the views
+flow-final: final views
 
 # Mutants, drawn from the partition's RTL and from the whole design's
 mutants-partition:
@@ -76,14 +80,24 @@ ci:
 
 test: ci
 
-# Whole sign-off, partition first
+# Whole sign-off, partition first, then the project's own checks of what
+# sign-off does not measure. Every step runs even after a failure.
 signoff-partition:
 	signoff run signoff/twe_partition.toml
 
-signoff-top: signoff-partition
+signoff-top:
 	signoff run signoff/twe_top.toml
 
-signoff: signoff-top
+OWN_CHECKS := flat-timing flat-clock check-final reset-x scan-sim equiv
+
+signoff:
+	@failed=0; \
+	for step in signoff-partition signoff-top $(OWN_CHECKS); do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "== $$step FAILED"; }; \
+	done; \
+	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0
 
 # Floorplan check against the pending list: a failed item passes CI only when
 # signoff/pending lists it as floorplan/LEVEL/ITEM, and a listed item that
