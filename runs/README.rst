@@ -150,3 +150,23 @@ produce the figure.
      - 0
      - 68,041 cells; IR 0.44% VDD, 0.49% VSS
      - `first partition sign-off <s1_partition_signoff.rst>`_
+   * - R12
+     - top
+     - routed, GDS
+     - -7.9 (FF +114.0)
+     - -43.5 (both corners)
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 98,722 cells, 20,028 um2
+     - `top closure R7 to R13 <r7_top_closure.rst>`_
+   * - R13
+     - both
+     - routed, routed repair, GDS
+     - +6.0 (FF +114.0); partition +21.6
+     - 0
+     - +9.6 (FF); partition +8.6 (FF)
+     - 0
+     - 0
+     - 98,728 cells, 20,030 um2
+     - `top closure R7 to R13 <r7_top_closure.rst>`_
