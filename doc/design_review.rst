@@ -9,9 +9,10 @@ came from a second reading of the plan. The plan and the interface
 specification were changed as the table says, and the last column names the
 testbench run (``+test=NAME``) or other check that covers each case. Every
 testbench run named here passes on the RTL (run B1 in ``runs/``). The scan
-shift simulation (L5) and flat timing (B3) are not written yet, so those two
-cases are still without their cover. Later changes to the architecture are
-reviewed in the same way.
+shift simulation (L5, ``make scan-sim``) passes on the netlists of runs R6 and
+E2, and flat timing (B3, ``make flat-timing``) on run R12 meets hold in both
+modes at both corners, the worst +8.6 ps at FF. Later changes to the
+architecture are reviewed in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -111,8 +112,9 @@ reviewed in the same way.
      - medium
      - ``scan_en`` and ``test_mode`` are never registered and are timed as
        shift-mode paths. ``scan_en`` has a buffer tree of its own.
-     - scan shift simulation through all chains, with a capture cycle, at the
-       spine level
+     - ``make scan-sim``: every chain of the routed netlists, with one capture
+       cycle checked against a reference in which every scan flop sees
+       ``scan_en`` directly
    * - B1
      - AXI and response outputs were said to miss 310 ps because their flops
        are clocked at about 450 ps of insertion.
@@ -140,7 +142,8 @@ reviewed in the same way.
      - medium
      - The spine keeps a hold margin on partition inputs of 5% of the
        partition's measured insertion plus 5 ps at each corner.
-     - flat timing with extracted parasitics, both modes, both corners
+     - ``make flat-timing``: flat timing with extracted parasitics, both
+       modes, both corners
    * - B4
      - Same case as O4.
      - medium

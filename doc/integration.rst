@@ -62,9 +62,10 @@ block are on its north and south edges.
 edge            pins
 ==============  ====================================================
 south, west     ``pix0_`` to ``pix3_``, each with its clock and reset
+south, middle   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 south, east     ``pix4_`` to ``pix7_``, each with its clock and reset
 north, west     ``axi0_``
-north, middle   ``cmd_``, ``rsp_``, ``clk``, ``rst_n``, test pins
+north, middle   ``cmd_``, ``rsp_``, ``clk``, ``rst_n``
 north, east     ``axi1_``
 ==============  ====================================================
 

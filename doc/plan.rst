@@ -125,7 +125,9 @@ raw pin replaces the synchronized reset. The partition gets the core reset from
 a spine flop as a synchronous input, so it has no asynchronous input.
 
 A pixel FIFO is reset only as a whole. Its reset is asserted while either
-``pixN_rst_n`` or ``rst_n`` is low, into both of its domains at once, and
+``pixN_rst_n`` or the core reset is low, into both of its domains at once (the
+FIFOs take the core reset from a registered copy of the synchronized
+``rst_n``, so that ``rst_n`` itself stays at the north end), and
 released through a synchronizer in each, so both Gray pointers are held before
 either can move. After the release the write side takes beats again only when
 the read side has acknowledged that it is out of reset too. The spine then
@@ -359,8 +361,9 @@ a small edge margin, about 382 um, high. Pixel pins are on the south edge of
 the spine, ports 0 to 3 in its west half and 4 to 7 in its east half. AXI
 manager 0 is on the west half of the north edge, manager 1 on the east half,
 and the command and response streams with ``clk`` between them. Each pixel
-port's clock and reset are placed with its data pins, and ``rst_n`` and the
-test pins with ``clk``. The spine routes signals on M1 to M7. M8 and M9 carry
+port's clock and reset are placed with its data pins, and ``rst_n`` with
+``clk`` among the command pins, since it drops the handshake outputs on that
+edge at once. The test pins stand between the pixel ports. The spine routes signals on M1 to M7. M8 and M9 carry
 only the power mesh, which reaches the partitions' M6 pins through M7 straps.
 
 Static IR drop is limited to 3% a rail. The drops of the two levels add, so the
