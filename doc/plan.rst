@@ -310,7 +310,12 @@ core at 66% utilization          34,400 / 0.66 = about 52,000 um2
 outline at about 1.5 to 1        about 280 x 187 um
 ===============================  ============================================
 
-The outline is fixed at RTL freeze from the measured cell area at 66%. Each
+The outline is fixed at RTL freeze from the measured cell area at 66%. At the
+freeze the synthesized partition has 57,631 cells in 9,376 um2, and scan adds
+1,372 um2. With 15% for the tree, hold and repair that is 12,360 um2 of placed
+cells, and with the macros' 23,408 um2 the core at 66% is 54,194 um2, which at
+1.5 to 1 gives the frozen outline of 285.120 x 190.080 um. The routed partition
+(run R13) uses 65.1% of it. Each
 port's eight banks stand in one row on a core edge, port 0 along the south
 edge and port 1 along the north edge, starting at the west (outer) edge. The
 bank pins are all on one 84 um side, on M4. The banks therefore go in facing
