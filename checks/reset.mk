@@ -37,11 +37,11 @@ reset-x: reset-x-lists
 	exit $$status
 
 # Damaged netlists: each run must fail, on the output named alone. At the
-# top, the manager's wlast flop loses its reset, and it holds its value while
-# idle. In the partition, bit 0 of the tile queue's count loses its reset, and
-# the queue then sends unknown descriptors. The output flops of the partition
-# take their next value from flops that are reset, so cutting their own reset
-# leaves them known.
+# top, the command unit's rsp_valid flop loses its reset, and it holds its
+# value while no packet is taken. In the partition, bit 0 of the tile queue's
+# count loses its reset, and the queue then sends unknown descriptors. Most
+# output flops take their next value from flops that are reset, so cutting
+# their own reset leaves them known (the top's wlast since run R12).
 RESET_BAD := $(RESET_BUILD)/bad
 
 # name, level, netlist to damage, output, reset source flop, flop to cut
@@ -61,5 +61,5 @@ endef
 reset-x-bad:
 	@$(reset_tools)
 	@mkdir -p $(RESET_BAD)
-	$(call reset_bad_run,twe_top_wlast,twe_top,$(RESET_TOP_NETLIST),axi0_wlast,u_reset_control.writer_rst_n[0])
+	$(call reset_bad_run,twe_top_response,twe_top,$(RESET_TOP_NETLIST),rsp_valid,u_reset_control.command_rst_n,u_command.rsp_valid)
 	$(call reset_bad_run,twe_partition_count,twe_partition,$(RESET_PARTITION_NETLIST),tile_valid,reset_n$$,u_tile_queue.count[0])

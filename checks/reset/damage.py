@@ -130,9 +130,10 @@ def main():
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist.read_text())
-    flop = netlist.source_flop(args.output)
     if args.flop:
         flop = unique(netlist, args.flop)
+    else:
+        flop = netlist.source_flop(args.output)
     source = unique(netlist, args.reset)
     tree = netlist.reset_tree(source)
     flop_cell, flop_pins = netlist.cells[flop]
