@@ -72,9 +72,16 @@ reason = "FIFO words, read into clk only at entries that the synchronized write 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["g_port[*].u_fifo.u_read_reset.stage1", "g_port[*].u_fifo.u_read_reset.stage2", "g_port[*].u_fifo.u_write_reset.stage1", "g_port[*].u_fifo.u_write_reset.stage2", "u_reset_control.u_sync.stage1", "u_reset_control.u_sync.stage2"]
+to = ["u_reset_control.u_sync.stage1", "u_reset_control.u_sync.stage2"]
 modes = ["func"]
-reason = "rst_n asserts at once into every reset synchronizer and is released through two stages in each domain"
+reason = "rst_n asserts at once into the core reset synchronizer and is released through its two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_control.fifo_core_rst_n"]
+to = ["g_port[*].u_fifo.u_write_reset.stage1", "g_port[*].u_fifo.u_write_reset.stage2"]
+modes = ["func"]
+reason = "the FIFOs' registered copy of the core reset asserts at once into each FIFO's pixel-side synchronizer and is released through its two stages"
 
 [[crossing]]
 scheme = "reset"
@@ -86,12 +93,7 @@ reason = "a pixel reset asserts at once into both synchronizers of its FIFO and 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_reset_control.command_rst_n", "u_reset_control.core_rst_n", "u_reset_control.writer_rst_n"]
+to = ["u_reset_control.command_rst_n", "u_reset_control.core_rst_n", "u_reset_control.writer_rst_n", "u_reset_control.fifo_core_rst_n"]
 modes = ["func"]
 reason = "assertion path only: the core synchronizer's last stage clears at once and these registered copies of it follow on the next clk edge; release reaches them only through the two synchronizer stages"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "pix*_rst_n"]
-modes = ["shift"]
-reason = "in shift test_mode routes the reset pins around the synchronizers, and they act as clocked inputs under the shift-mode port budget"
