@@ -1201,6 +1201,7 @@ module twe_tb;
             bit [31:0] dropped;
             longint start;
             bit done;
+            int one_line_ports [2] = '{0, 7};
             phase = "event store stall";
             memory_setup(100, 10, 60);
             u_memory0.w_ready_percent = 90;
@@ -1282,6 +1283,65 @@ module twe_tb;
                     push_frame(n, v, 32, 4, STYLE_MIXED, $urandom);
             end
             finish_round("after the event store stall");
+
+            // One-line frames behind a short stall. Every frame that is not
+            // refused leaves a partial row and must write its missing tile,
+            // however little room its frame end finds in the event store. The
+            // stall ends while frames still arrive, so the store drains slowly.
+            phase = "one-line frames behind a stall";
+            rebase_port(0);
+            rebase_port(7);
+            sent[0] = 32;
+            sent[7] = 32;
+            u_memory0.aw_stall = 1'b1;
+            u_memory1.aw_stall = 1'b1;
+            for (int f = 0; f < 32; f++) begin
+                push_frame(0, f % 4, 16, 1, STYLE_MIXED, $urandom, 2, 1'b0);
+                push_frame(7, f % 4, 16, 1, STYLE_MIXED, $urandom, 2, 1'b0);
+            end
+            cycles(200);
+            u_memory0.aw_stall = 1'b0;
+            u_memory1.aw_stall = 1'b0;
+            start = cycle;
+            foreach (one_line_ports[i]) begin
+                int n;
+                n = one_line_ports[i];
+                done = 1'b0;
+                while (!done) begin
+                    read_frames(n, frames);
+                    read_register(3'(n / 2), 8'(8'h0B + 4 * (n % 2)), dropped);
+                    done = (int'(frames - base_counters[n].frames + dropped - base_counters[n].frames_dropped) >= sent[n]);
+                    if (!done && cycle - start > 20000) begin
+                        fail($sformatf("port %0d: FRAMES %0d and FRAMES_DROPPED %0d after %0d one-line frames", n, frames, dropped, sent[n]));
+                        done = 1'b1;
+                    end
+                    if (!done)
+                        cycles(50);
+                end
+            end
+            settle();
+            foreach (one_line_ports[i]) begin
+                int n;
+                n = one_line_ports[i];
+                read_counters(n, counters);
+                frames = counters.frames - base_counters[n].frames;
+                dropped = counters.frames_dropped - base_counters[n].frames_dropped;
+                note($sformatf("port %0d: %0d of %0d one-line frames refused", n, dropped, sent[n]));
+                if (int'(frames + dropped) != sent[n])
+                    fail($sformatf("port %0d: %0d complete and %0d refused of %0d one-line frames", n, frames, dropped, sent[n]));
+                if (header_writes[n] != int'(frames) || missing_entries[n] != int'(frames))
+                    fail($sformatf("port %0d: %0d header writes and %0d missing entries for %0d complete one-line frames",
+                                   n, header_writes[n], missing_entries[n], frames));
+                if (counters.rows_skipped - base_counters[n].rows_skipped != frames)
+                    fail($sformatf("port %0d: ROWS_SKIPPED rose by %0d for %0d complete one-line frames",
+                                   n, counters.rows_skipped - base_counters[n].rows_skipped, frames));
+                if (counters.frames_broken - base_counters[n].frames_broken != frames)
+                    fail($sformatf("port %0d: FRAMES_BROKEN rose by %0d for %0d complete one-line frames",
+                                   n, counters.frames_broken - base_counters[n].frames_broken, frames));
+                if (int'(counters.lines_dropped - base_counters[n].lines_dropped) > sent[n])
+                    fail($sformatf("port %0d: LINES_DROPPED rose by %0d for %0d one-line frames",
+                                   n, counters.lines_dropped - base_counters[n].lines_dropped, sent[n]));
+            end
         endtask
 
         function int writes_seen(context_set_t set);
@@ -1315,6 +1375,10 @@ module twe_tb;
             int writes;
             int error_count [2];
             longint start;
+            tile_t tile;
+            bit [31:0] entry;
+            bit [1023:0] payload;
+            int bytes;
 
             program_round(0);
 
@@ -1439,6 +1503,27 @@ module twe_tb;
             read_register(3'd4, 8'h33, value);
             if (value != 0)
                 fail($sformatf("AXI_OUTSTANDING_1 %0d when idle", value));
+
+            // A payload buffer on port 0 that ends inside tile 5, after which
+            // the frame's later tiles stay unwritten
+            phase = "payload limit on port 0";
+            frame = new(0, 3, $urandom, STYLE_RAW, 0);
+            frame.width = 64;
+            frame.row_present.push_back(1'b1);
+            frame.row_present.push_back(1'b1);
+            bytes = 0;
+            for (int i = 0; i < 5; i++) begin
+                frame.tile_pixels(i, tile);
+                encode_tile(tile, entry, payload);
+                bytes += 32 * entry_beats(entry);
+            end
+            frame.tile_pixels(5, tile);
+            encode_tile(tile, entry, payload);
+            set_a = active_set[3];
+            set_a.payload_size = 32'(bytes + 32 * (entry_beats(entry) - 1));
+            program_context(3, set_a);
+            push_frame(0, 3, 64, 8, STYLE_RAW, frame.key);
+            finish_round("payload limit on port 0");
         endtask
 
 
@@ -1565,6 +1650,17 @@ module twe_tb;
             for (int n = 0; n < 8; n++)
                 random_stream(n, 6);
             finish_round("rules round 2");
+
+            // A frame start on a one-beat line closes a frame with a partial
+            // row, and the new frame breaks at once on that line, so one beat
+            // pushes all four frame events. The new frame is the port's last,
+            // which puts its broken flag in PORT_STATUS.
+            phase = "rules: four events in one beat";
+            key = $urandom;
+            for (int l = 0; l < 5; l++)
+                push_line(3, make_line(1, 48, l == 0, 1'b0, key, STYLE_MIXED, l));
+            push_line(3, make_line(2, 4, 1'b1, 1'b1, $urandom, STYLE_MIXED, 0));
+            finish_round("rules round 3");
         endtask
 
         // Random frames with rule breaks whose outcome does not depend on timing
@@ -1975,8 +2071,11 @@ module twe_tb;
             // Port state of an open frame
             phase = "commands: port state";
             program_context(22, buffer_set(22, 0));
-            for (int l = 0; l < 5; l++)
+            program_context(5, buffer_set(5, 0));
+            for (int l = 0; l < 5; l++) begin
                 push_line(5, make_line(2, 96, l == 0, 1'b0, 32'h1234_5678, STYLE_MIXED, l));
+                push_line(1, make_line(1, 64, l == 0, 1'b0, 32'h0, STYLE_PROBE, l));
+            end
             wait_stimulus(2000);
             cycles(60);
             read_register(3'd2, 8'h11, port_state);
@@ -1985,17 +2084,27 @@ module twe_tb;
             read_register(3'd2, 8'h10, port_state);
             if (port_state[0] != 1'b0)
                 fail($sformatf("PORT_STATE_0 of partition 2 is %h with no frame on port 4", port_state));
-            for (int l = 5; l < 8; l++)
+            read_register(3'd0, 8'h11, port_state);
+            if (port_state[0] != 1'b1 || port_state[2:1] != 2'd1 || port_state[15:8] != 8'd4)
+                fail($sformatf("PORT_STATE_1 of partition 0 is %h in an open frame on channel 1 of 64 pixels", port_state));
+            for (int l = 5; l < 8; l++) begin
                 push_line(5, make_line(2, 96, 1'b0, l == 7, 32'h1234_5678, STYLE_MIXED, l));
+                push_line(1, make_line(1, 64, 1'b0, l == 7, 32'h0, STYLE_PROBE, l));
+            end
 
             // COMMIT ignores bits 31 to 5
             stage_set(buffer_set(31, 1));
             write_register(3'd4, 8'h0E, {$urandom, 5'd31});
             push_frame(7, 3, 48, 8, STYLE_MIXED, $urandom);
             finish_round("commands: port state");
+
+            // With no frame open the width is unknown, so the tile count reads 0
             read_register(3'd2, 8'h11, port_state);
-            if (port_state[0] != 1'b0)
+            if (port_state[0] != 1'b0 || port_state[15:8] != 8'd0)
                 fail($sformatf("PORT_STATE_1 of partition 2 is %h after the frame end", port_state));
+            read_register(3'd0, 8'h11, port_state);
+            if (port_state[0] != 1'b0 || port_state[15:8] != 8'd0)
+                fail($sformatf("PORT_STATE_1 of partition 0 is %h after the frame end", port_state));
         endtask
 
         task finish_run();

@@ -42,7 +42,8 @@ package twe_tb_pkg;
         STYLE_SMOOTH,
         STYLE_FLAT,
         STYLE_NOISY,
-        STYLE_ZERO
+        STYLE_ZERO,
+        STYLE_PROBE
     } style_t;
 
     function automatic bit [31:0] mix(bit [31:0] value);
@@ -52,6 +53,23 @@ package twe_tb_pkg;
         value = value * 32'h846C_A68B;
         value = value ^ (value >> 16);
         return value;
+    endfunction
+
+    // Every tile of this style is the same. Block 0 holds small values that
+    // only the median predictor follows, and block 3 a steep diagonal ramp
+    // that only the average predictor codes, at width 13, so both predictors'
+    // inputs show in full in the header entry and the payload.
+    function automatic bit [15:0] probe_pixel(int row, int column);
+        int low;
+        if (column < 4) begin
+            low = (column < row - 1) ? column : row - 1;
+            return 16'(3 * column * ((low > 0) ? low : 0));
+        end
+        if (column < 11)
+            return 16'h0000;
+        if (row == 0)
+            return 16'hD010;
+        return 16'(4096 * (column - row));
     endfunction
 
     function automatic bit [15:0] pixel_value(bit [31:0] key, int style, int line, int column);
@@ -68,6 +86,7 @@ package twe_tb_pkg;
             STYLE_SMOOTH: return 16'(key[15:0] + line * 7 + column * 3 + noise[1:0]);
             STYLE_FLAT:   return tile_pick[15:0];
             STYLE_NOISY:  return 16'(tile_pick[15:0] + column * 64 + noise[9:0]);
+            STYLE_PROBE:  return probe_pixel(line % 4, column % 16);
             default:      return 16'h0000;
         endcase
     endfunction
