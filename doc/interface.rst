@@ -525,7 +525,8 @@ Port q (0 or 1) of partition k is pixel port 2k + q.
    * - 0x10 + q
      - PORT_STATE_q
      - RO
-     - [0] frame open, [2:1] channel, [15:8] tiles a row (W/16, 0 if unknown)
+     - [0] frame open, [2:1] channel, [15:8] tiles a row (W/16, 0 if unknown
+       or no frame is open); [2:1] keeps the last frame's channel after it ends
 
 Counters stop at 0xFFFF_FFFF and are cleared only by ``rst_n``. The spine
 decodes this map for every partition: it answers an unmapped address, or a write
@@ -576,7 +577,8 @@ driven by a spine flop. ``scan_en`` and ``test_mode`` are not registered.
 
 ``inQ_`` carries one beat of pixel port 2k + q a cycle, with the same meaning as
 at the pixel port. ``inQ_abort`` is high for at least one cycle after the port's
-FIFO was reset and before any beat from after the reset.
+FIFO was reset and before any beat from after the reset, and never in a cycle
+with ``inQ_valid`` high.
 
 The partition sends a tile's beats on ``beat_`` and then its descriptor on
 ``tile_``. It starts with 16 beat credits and 8 descriptor credits, spends one for
