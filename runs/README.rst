@@ -170,3 +170,23 @@ produce the figure.
      - 0
      - 98,728 cells, 20,030 um2
      - `top closure R7 to R13 <r7_top_closure.rst>`_
+   * - R14
+     - top
+     - routed, routed repair
+     - -52.2 (FF +101.0)
+     - -3,383 (both corners)
+     - +10.7 (FF)
+     - 0
+     - -
+     - taken back
+     - `top closure R7 to R13 <r7_top_closure.rst>`_
+   * - R15
+     - top
+     - routed, routed repair at a 20 ps margin
+     - -7.9 (FF +114.0)
+     - -43.5 (both corners)
+     - +9.6 (FF)
+     - 0
+     - 0
+     - taken back
+     - `top closure R7 to R13 <r7_top_closure.rst>`_

@@ -111,3 +111,20 @@ synchronizer (+19.1 ps).
    RVT 73.7%, LVT 14.4%, SLVT 11.9% of cells
 
 Not run on R12: the whole sign-off. R13's whole sign-off is run S4.
+
+R14 and R15: after S4
+---------------------
+
+S4 found the R13 top 10.4 ps short at SS on ``cmd_data[1]`` into the command
+word, a path that the flow's own extraction gives positive slack, and 22 clock
+gate SE pins of the ``scan_en`` tree over the 320 ps slew limit. Two changes
+were tried, and both were taken back:
+
+* R14 lifted the case analysis on ``scan_en`` and ``test_mode`` for one more
+  ``repair_design`` on the global routes, so that the tree would be repaired on
+  real wires. Setup at SS fell to -72 ps at the global route and -52 ps routed,
+  on the W skid register's enable.
+* R15 let the top's routed repair aim 20 ps further on. Both of its rounds lost
+  total slack (-42 and -45 ps) and were undone, which left -7.9 ps.
+
+R13 stays the layout of record, and both misses stand in the pending list.
