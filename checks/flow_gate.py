@@ -90,19 +90,22 @@ def main():
             print("    unlisted failure")
             unlisted += 1
 
-    # A row is stale once every item it covers passes, as for the floorplan rows.
-    stale = 0
+    # The slack rows stand for sign-off's reading, whose extraction can differ
+    # from the flow's by some picoseconds, so a row whose items pass here is
+    # only noted; sign-off itself fails a row under which nothing fails.
+    passing_rows = 0
     for row in rows:
         covered = [item for item in items if item.split("/")[0] in SLACK_CHECKS and fnmatch.fnmatchcase(item, row)]
         if not covered:
             print(f"{args.level}: pending row {args.level}:slack:{row} matches no item measured here")
         elif all(items[item][0] == "PASS" for item in covered):
-            print(f"{args.level}: stale pending row {args.level}:slack:{row}, its items pass: {', '.join(covered)}")
-            stale += 1
+            print(f"{args.level}: note: pending row {args.level}:slack:{row} covers items that pass in the flow: {', '.join(covered)}")
+            passing_rows += 1
 
     passed = sum(verdict == "PASS" for verdict, _ in items.values())
-    print(f"{args.level}: {len(items)} items, {passed} passed, {excused} excused, {unlisted} failed, {stale} stale rows")
-    return 1 if failed or unlisted or stale else 0
+    print(f"{args.level}: {len(items)} items, {passed} passed, {excused} excused, {unlisted} failed, "
+          f"{passing_rows} pending rows with passing items")
+    return 1 if failed or unlisted else 0
 
 
 if __name__ == "__main__":
