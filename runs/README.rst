@@ -190,3 +190,23 @@ produce the figure.
      - 0
      - taken back
      - `top closure R7 to R13 <r7_top_closure.rst>`_
+   * - S3
+     - partition
+     - whole sign-off of R13
+     - met (36 of 36 slack items)
+     - 0
+     - met
+     - -
+     - 0 (drc pass)
+     - FAIL: gatesim (stale row); open: mutants, record
+     - `sign-off of R13 <s3_signoff.rst>`_
+   * - S4
+     - top
+     - whole sign-off of R13, stopped before drc
+     - -10.4 (func SS)
+     - -18.4 (func SS)
+     - met
+     - -
+     - -
+     - fail: slack, electrical, crossings, lvs (stale row)
+     - `sign-off of R13 <s3_signoff.rst>`_
