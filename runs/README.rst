@@ -210,3 +210,23 @@ produce the figure.
      - -
      - fail: slack, electrical, crossings, lvs (stale row)
      - `sign-off of R13 <s3_signoff.rst>`_
+   * - S5
+     - top
+     - whole sign-off of R13, stopped in drc and mutants
+     - -10.4 (func SS, pending)
+     - -
+     - met
+     - -
+     - -
+     - 19 pass; open: slack, electrical; error: sdc, exceptions, constrained, clocks (time-out)
+     - `sign-off of R13 <s3_signoff.rst>`_
+   * - S6
+     - partition
+     - whole sign-off of R13 with --record
+     - +10.3 (worst mode and corner)
+     - 0
+     - +3.9
+     - -
+     - 0 (drc pass)
+     - 27 pass; fail: record (stale pending row)
+     - `sign-off of R13 <s3_signoff.rst>`_

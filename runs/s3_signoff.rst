@@ -57,3 +57,45 @@ static IR drop at the spine level is 1.60% on VDD and 1.13% on VSS against its
 2% share. The slack and slew misses are in the pending list, with the two
 attempts at them recorded as R14 and R15. S4 was stopped once S5 started, before
 drc, mutants, gatesim, clocks and the constraint checks had run.
+
+S5, top (commit 345e83f)
+------------------------
+
+S5 reran the top on the same layout with the crossing entries, the new
+testbench and the pending rows from S4. It passed lock, placement, size,
+structure, design, crossings (8 of 8), equivalence, LVS, grid, bench, macros,
+power, coverage, parasitics, corners, IR (1.60% VDD, 1.13% VSS), RTL, routing
+and gate-level simulation (24 of 24). Slack (47 of 48) and electrical (11 of 13)
+are open on their pending rows. The constraint audit session at func/SS ran out
+of time, so sdc, exceptions, constrained and clocks ended in ERROR, which counts
+as a failure:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 3600 s
+   ERROR sdc          0 of 1 items passed, 5737 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+
+Those four checks stand in the pending list as not judged. The run was still
+in drc and mutants when the session ended, so drc, mutants, levels, goals,
+faults and record were not read.
+
+S6, partition (commit 71a63f9, with ``--record``)
+-------------------------------------------------
+
+S6 reran the partition with the new testbench checks and ``--record``. Every
+check read before the session ended passed, DRC included:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1989 s
+   PASS  gatesim      24 of 24 items passed, 4592 s
+   PASS  drc          3 of 3 items passed, 5235 s
+
+S6 ended ``SIGNOFF FAIL twe_partition (not signed off): 27 passed; failed:
+record``. Mutants passed (2 of 2 items), and the only failing item was the
+pending row for the record, under which nothing failed: the run wrote the
+partition's 14 figures to ``runs/signoff.csv`` (written by ``signoff run
+--record``, committed as written). With that row gone, every check of the
+partition passes on the R13 layout; a run that ends in ``SIGNOFF PASS`` has not
+been made yet.

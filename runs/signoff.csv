@@ -1,0 +1,15 @@
+name,figure,value
+twe_partition,bench_cycles,10535
+twe_partition,bench_pixels_per_cycle,19.35
+twe_partition,cell_area_um2,11764.6
+twe_partition,core_area_um2,54195.6
+twe_partition,die_area_um2,54195.6
+twe_partition,excepted_endpoints,0
+twe_partition,exceptions,1
+twe_partition,hold_slack_ns,0.003879
+twe_partition,period_ns,0.6896
+twe_partition,power_mw,191.045
+twe_partition,setup_slack_ns,0.010295
+twe_partition,synth_cells,57611
+twe_partition,timed_endpoints,100036
+twe_partition,wire_length_um,769154
