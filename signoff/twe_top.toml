@@ -1,5 +1,8 @@
 include = "signoff/twe_top.limits.toml"
 design = "design.json"
+# The constraint audit at the top traces every one of its ports before and
+# after the exceptions; at this size that takes longer than one time-out.
+patience = 3
 
 # The build folders of both levels; a run on a saved copy sets them with -D.
 [vars]
