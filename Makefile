@@ -221,7 +221,7 @@ $(TOP)/8_route.sum: $(TOP)/7_groute.odb flow/common/detail_route.tcl flow/top/tr
 $(TOP)/8_route.odb: $(TOP)/8_route.sum
 	$(call run_layout,twe_top,$(TOP),flow/common/detail_route.tcl,$(TOP)/8_route.log)
 
-$(TOP)/8_eco.sum: $(TOP)/8_route.odb flow/common/eco.tcl flow/top/tree_margins.tcl flow/top/settings.tcl \
+$(TOP)/8_eco.sum: $(TOP)/8_route.odb flow/common/eco.tcl flow/top/eco_fixes.tcl flow/top/test_trees.tcl flow/top/tree_margins.tcl flow/top/settings.tcl \
 		$(COMMON_TCL) constraints/twe_top.sdc FORCE
 	$(hash_inputs)
 $(TOP)/8_eco.odb: $(TOP)/8_eco.sum

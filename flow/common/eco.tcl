@@ -11,14 +11,27 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 read_tree_constraints
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Timing sees an extraction only once it is read back as SPEF.
+proc read_extraction {name} {
+    global build_dir platform_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/$name.spef
+    read_spef $build_dir/$name.spef
+}
+
+read_extraction 8_eco_before
 report_stage eco_before {SS FF}
+
+# A level's own fixes on the routed layout, where it has any
+if {[file exists $level_dir/eco_fixes.tcl]} {
+    source $level_dir/eco_fixes.tcl
+}
 
 unset_dont_use $hold_cells
 hook routed_repair
 set_dont_use $hold_cells
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extraction 8_eco
 report_stage eco {SS FF}
 
 save_stage 8_eco
