@@ -32,6 +32,10 @@ hook routed_repair
 set_dont_use $hold_cells
 
 read_extraction 8_eco
+# A level's own last step on the repaired layout, where it has one
+if {[info procs after_routed_repair] ne ""} {
+    after_routed_repair
+}
 report_stage eco {SS FF}
 
 save_stage 8_eco
