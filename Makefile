@@ -18,7 +18,7 @@ COMMON_TCL := flow/common/platform.tcl flow/common/views.tcl flow/common/clock_r
 # with ideal clocks, for a quick look at the top before the partition is routed.
 ABSTRACT_STAGE ?= 9_final
 
-.PHONY: all synth floorplan scan gplace place cts groute route final gds views abstract images flow-clean tool-versions
+.PHONY: all synth floorplan scan gplace place cts groute route final gds views abstract images doc-images flow-clean tool-versions
 .PHONY: partition-synth partition-floorplan partition-scan partition-gplace partition-place
 .PHONY: partition-cts partition-groute partition-route partition-final partition-gds
 .PHONY: top-synth top-floorplan top-scan top-gplace top-place
@@ -157,7 +157,7 @@ $(PART)/9_final.gds: $(PART)/9_final.odb flow/common/gds.py
 	$(call run_gds,$(PART),,$(PART)/9_final_gds.log)
 
 # Partition views for the top, one session a corner
-$(BLOCK)/views.sum: $(PART)/$(ABSTRACT_STAGE).odb $(wildcard $(PART)/$(ABSTRACT_STAGE).spef) flow/partition/abstract.tcl $(COMMON_TCL) \
+$(BLOCK)/views.sum: $(PART)/$(ABSTRACT_STAGE).odb flow/partition/abstract.tcl $(COMMON_TCL) \
 		constraints/twe_partition.sdc FORCE
 	$(hash_inputs)
 $(BLOCK)/twe_partition_SS.lib: $(BLOCK)/views.sum
@@ -250,6 +250,11 @@ $(FLOW)/twe_partition_final.png: $(PART)/9_final.odb flow/common/image.tcl
 $(FLOW)/twe_top_final.png: $(TOP)/9_final.odb flow/common/image.tcl
 	LEVEL=twe_top BUILD_DIR=$(TOP) REPORT_DIR=$(REPORTS) BLOCK_DIR=$(BLOCK) IMAGE=$@ IMAGE_STAGE=9_final \
 		$(VIEW) flow/common/image.tcl > $(TOP)/9_image.log 2>&1 || (tail -30 $(TOP)/9_image.log; false)
+
+# The committed pictures in doc/images are these, scaled down by ImageMagick
+doc-images: $(FLOW)/twe_partition_final.png $(FLOW)/twe_top_final.png
+	convert $(FLOW)/twe_partition_final.png -resize 900x doc/images/twe_partition_final.png
+	convert $(FLOW)/twe_top_final.png -resize 1200x doc/images/twe_top_final.png
 
 tool-versions:
 	@$(TOOL_VERSIONS)
