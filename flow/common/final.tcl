@@ -14,9 +14,13 @@ check_placement -verbose
 # router's patches.
 save_stage 9_final
 
-read_tree_constraints
+# The constraints are read on the extraction, and the extraction once more
+# after the SDC's set_load: the top's port budgets take their reference pin
+# from the timing loaded when the SDC is read, as in the routed repair stage.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/9_final.spef
+read_spef $build_dir/9_final.spef
+read_tree_constraints
 read_spef $build_dir/9_final.spef
 report_stage final {SS FF}
 report_clock_groups $report_dir/${level}_final_clock.txt
