@@ -1,8 +1,10 @@
 include = "signoff/twe_top.limits.toml"
 design = "design.json"
 # The constraint audit at the top traces every one of its ports before and
-# after the exceptions; at this size that takes longer than one time-out.
-patience = 3
+# after the exceptions; at this size that takes longer than one time-out. At
+# patience 3 (180 minutes) the func/SS audit finished in S8 but not in S14,
+# where a partition run and a flow build shared the machine.
+patience = 5
 
 # The build folders of both levels; a run on a saved copy sets them with -D.
 [vars]
