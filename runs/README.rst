@@ -230,3 +230,129 @@ produce the figure.
      - 0 (drc pass)
      - 27 pass; fail: record (stale pending row)
      - `sign-off of R13 <s3_signoff.rst>`_
+   * - S7
+     - partition
+     - whole sign-off of R13 with --record, in an export of commit 05644eb
+     - met
+     - 0
+     - met
+     - -
+     - 0 (drc pass)
+     - SIGNOFF PASS, 27 pass
+     - `sign-off of R13 <s3_signoff.rst>`_
+   * - S8
+     - top
+     - whole sign-off of R13 with --record, patience 3, beside S7
+     - -10.4 (func SS)
+     - -
+     - met
+     - -
+     - 0 (drc pass)
+     - 26 pass (sdc, exceptions, constrained, clocks, drc, mutants, lvs, ir
+       among them); open: slack, electrical (22 SE pins); fail: levels (the
+       partition run had judged its GDS by another path)
+     - `sign-off of R13 <s3_signoff.rst>`_
+   * - R16
+     - top
+     - routed, routed repair
+     - -29.4
+     - -
+     - -
+     - 0
+     - -
+     - taken back
+     - `routed ECO R16 to R19 <r16_top_eco.rst>`_
+   * - R17
+     - top
+     - routed, routed repair with weak buffers strengthened
+     - +5.7 (flow)
+     - 0
+     - -
+     - 0
+     - 0
+     - commit 6db4a48
+     - `routed ECO R16 to R19 <r16_top_eco.rst>`_
+   * - Q1, Q2
+     - top
+     - sign-off slack and electrical of R17 (Q1 on a draft)
+     - -0.1, -1.4 (func SS)
+     - -
+     - met
+     - -
+     - -
+     - electrical pass; slack open
+     - `routed ECO R16 to R19 <r16_top_eco.rst>`_
+   * - R18
+     - top
+     - routed, routed repair, SLVT hold buffers
+     - flat -0.4
+     - -
+     - -
+     - 0
+     - 0
+     - commit 7620cbf
+     - `routed ECO R16 to R19 <r16_top_eco.rst>`_
+   * - Q3
+     - top
+     - sign-off slack and electrical of R18
+     - +0.36 (func SS)
+     - 0
+     - met
+     - -
+     - -
+     - slack and electrical pass
+     - `routed ECO R16 to R19 <r16_top_eco.rst>`_
+   * - R19
+     - top
+     - routed, routed repair on constraints read on the extraction
+     - +7.6 (FF +114.4), flat +7.6
+     - 0
+     - +9.6 (FF), flat +8.6
+     - 0
+     - 0
+     - commit 881e602; 98,727 cells
+     - `routed ECO R16 to R19 <r16_top_eco.rst>`_
+   * - S9 to S12
+     - both
+     - whole sign-off runs of R18 and R19 with --record
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stopped by a shutdown of the machine before any ended; no result
+     - `routed ECO R16 to R19 <r16_top_eco.rst>`_
+   * - R19 rebuilt
+     - both
+     - rebuilt from commit adcc277 after the build folder was lost; GDS,
+       views, image
+     - partition +21.6, top +7.6 (routed repair)
+     - 0
+     - +8.6 (part. FF), +9.6 (top FF)
+     - 0
+     - 0
+     - same figures as R13 (partition) and R19 (top); a second build from
+       faaeb6f gave the same files byte for byte
+     - `sign-off of R19 <s13_signoff.rst>`_
+   * - S13
+     - partition
+     - whole sign-off of R19 rebuilt, --record
+     - +10.3 (func SS)
+     - 0
+     - +3.9 (shift FF)
+     - -
+     - 0 (drc pass)
+     - SIGNOFF PASS, 27 pass
+     - `sign-off of R19 <s13_signoff.rst>`_
+   * - S14
+     - top
+     - whole sign-off of R19 rebuilt, --record, patience 3, beside S13
+     - +11.0 (func SS)
+     - 0
+     - +9.8 (FF)
+     - -
+     - 0 (drc pass)
+     - 24 pass (slack, electrical, drc, lvs, ir, mutants, gatesim among
+       them); error: sdc, exceptions, constrained, clocks (audit time-out);
+       fail: levels (read before S13 passed)
+     - `sign-off of R19 <s13_signoff.rst>`_

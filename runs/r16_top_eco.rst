@@ -99,3 +99,6 @@ endpoint was left within 3 ps, so it moved none.
 The final stage's report, which still reads the SDC before the extraction,
 gives +2.94 ps at SS. Flat timing of R19 meets every mode and corner: setup
 +7.6 ps at SS in func, hold +8.6 ps at FF.
+
+The whole top sign-off of R19 (S14, see the sign-off of R19) passed slack at
++11.0 ps at SS and electrical with no slew over its limit.
