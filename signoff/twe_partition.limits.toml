@@ -27,3 +27,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# partition outline frozen with the RTL: 285.120 x 190.080 um, 66% utilization at 1.5 to 1
+[[goal]]
+figure = "die_area_um2"
+min = 54195.0
+max = 54196.5
