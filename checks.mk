@@ -6,7 +6,7 @@ SIGNOFF_RUNS := build/signoff
 CI_STEPS := model-test bench-top mutants-partition mutants-top early-partition early-top ci-floorplan check-floorplan-bad \
 	flow-final flow-gate flow-gate-bad equiv equiv-bad check-final check-final-bad reset-x reset-x-bad scan-sim scan-sim-bad
 
-.PHONY: test ci ci-floorplan mutants-partition mutants-top model-test cases-check bench-top early-partition early-top flow-final signoff-partition signoff-top signoff
+.PHONY: test ci ci-floorplan mutants-partition mutants-top model-test cases-check bench-top early-partition early-top flow-final signoff-partition signoff-top signoff-own signoff
 
 # Floorplan and scan check of the placed levels
 # It reads the placed DEFs as they stand, so it runs after make place.
@@ -80,24 +80,61 @@ ci:
 
 test: ci
 
-# Whole sign-off, partition first, then the project's own checks of what
-# sign-off does not measure. Every step runs even after a failure.
-signoff-partition:
-	signoff run signoff/twe_partition.toml
-
-signoff-top:
-	signoff run signoff/twe_top.toml
-
+# Whole sign-off from a clean checkout
+# Both levels are built to GDS (routed ECO, routed repair, fill, extraction),
+# with the partition's views. The partition's sign-off then runs beside the
+# top's flow, and the top's sign-off only after the partition's has passed,
+# because its levels check reads the partition's report when it starts. The
+# own checks and the hand-off views run beside the top's sign-off. Every step
+# writes its wall time to $(SIGNOFF_TIMES).
+SIGNOFF_JOBS_PARTITION ?= 6
+SIGNOFF_JOBS_TOP ?= 6
+SIGNOFF_TIMES := $(SIGNOFF_RUNS)/times.txt
+SIGNOFF_HANDOFF ?=
 OWN_CHECKS := flat-timing flat-clock check-final reset-x scan-sim equiv
 
-signoff:
+signoff-partition:
+	signoff run signoff/twe_partition.toml -j $(SIGNOFF_JOBS_PARTITION) --record
+
+signoff-top:
+	signoff run signoff/twe_top.toml -j $(SIGNOFF_JOBS_TOP) --record
+
+signoff-own:
 	@failed=0; \
-	for step in signoff-partition signoff-top $(OWN_CHECKS); do \
+	for step in $(OWN_CHECKS); do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "== $$step FAILED"; }; \
 	done; \
-	echo "signoff: $$failed steps failed"; \
+	echo "own checks: $$failed failed"; \
 	test $$failed -eq 0
+
+# Step with its wall time: name, log, command
+define timed_step
+	start=$$(date +%s); \
+	( $(3) ) > $(SIGNOFF_RUNS)/$(2) 2>&1; rc=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s, exit $$rc" >> $(SIGNOFF_TIMES); \
+	tail -3 $(SIGNOFF_RUNS)/$(2); \
+	exit $$rc
+endef
+
+signoff:
+	@mkdir -p $(SIGNOFF_RUNS)
+	@rm -f $(SIGNOFF_TIMES)
+	@echo "started $$(date -u +%FT%TZ) at commit $$(git rev-parse --short HEAD)" > $(SIGNOFF_TIMES)
+	@$(call timed_step,partition-build,partition_build.log,$(MAKE) --no-print-directory partition-gds abstract)
+	@status=0; \
+	($(call timed_step,signoff-partition,signoff_partition.log,$(MAKE) --no-print-directory signoff-partition)) & partition=$$!; \
+	($(call timed_step,top-build,top_build.log,$(MAKE) --no-print-directory top-gds)) & top=$$!; \
+	wait $$partition || { status=1; echo "== signoff-partition FAILED"; }; \
+	wait $$top || { status=1; echo "== top-build FAILED"; }; \
+	test $$status -eq 0 || { echo "signoff: the top's sign-off did not start"; cat $(SIGNOFF_TIMES); exit 1; }; \
+	($(call timed_step,signoff-top,signoff_top.log,$(MAKE) --no-print-directory signoff-top)) & signoff_top=$$!; \
+	($(call timed_step,own-checks,own_checks.log,$(MAKE) --no-print-directory signoff-own $(SIGNOFF_HANDOFF))) & own=$$!; \
+	wait $$signoff_top || { status=1; echo "== signoff-top FAILED"; }; \
+	wait $$own || { status=1; echo "== own checks FAILED"; }; \
+	echo "ended $$(date -u +%FT%TZ)" >> $(SIGNOFF_TIMES); \
+	cat $(SIGNOFF_TIMES); \
+	exit $$status
 
 # Floorplan check against the pending list: a failed item passes CI only when
 # signoff/pending lists it as floorplan/LEVEL/ITEM, and a listed item that
