@@ -356,3 +356,14 @@ produce the figure.
        them); error: sdc, exceptions, constrained, clocks (audit time-out);
        fail: levels (read before S13 passed)
      - `sign-off of R19 <s13_signoff.rst>`_
+   * - O1
+     - both, flat
+     - flat timing and clocks of R19 at commit a10d1fa, func and shift at SS
+       and FF
+     - +7.6 (func SS), shift +62.1
+     - 0
+     - +8.6 (FF, func and shift)
+     - -
+     - -
+     - all four sessions pass; worst paths of each
+     - `flat timing of R19 <o1_flat_timing.rst>`_
