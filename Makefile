@@ -18,7 +18,7 @@ COMMON_TCL := flow/common/platform.tcl flow/common/views.tcl flow/common/clock_r
 # with ideal clocks, for a quick look at the top before the partition is routed.
 ABSTRACT_STAGE ?= 9_final
 
-.PHONY: all synth floorplan scan gplace place cts groute route final gds views abstract images doc-images flow-clean tool-versions
+.PHONY: all synth floorplan scan gplace place cts groute route final gds views abstract images doc-images spine-size flow-clean tool-versions
 .PHONY: partition-synth partition-floorplan partition-scan partition-gplace partition-place
 .PHONY: partition-cts partition-groute partition-route partition-final partition-gds
 .PHONY: top-synth top-floorplan top-scan top-gplace top-place
@@ -255,6 +255,11 @@ $(FLOW)/twe_top_final.png: $(TOP)/9_final.odb flow/common/image.tcl
 doc-images: $(FLOW)/twe_partition_final.png $(FLOW)/twe_top_final.png
 	convert $(FLOW)/twe_partition_final.png -resize 900x doc/images/twe_partition_final.png
 	convert $(FLOW)/twe_top_final.png -resize 1200x doc/images/twe_top_final.png
+
+# Cells of the spine by unit, read from the netlists as they stand. It names
+# no flow stage, so that it never starts one.
+spine-size:
+	python3 doc/spine_size.py $(TOP)
 
 tool-versions:
 	@$(TOOL_VERSIONS)
