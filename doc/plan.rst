@@ -5,7 +5,7 @@ Attock-TWE is the write engine behind the eight camera ports of an automotive
 vision SoC. It takes the pixel stream of each port, compresses each frame
 losslessly in tiles of 16 x 4 pixels, and writes the compressed payload and one
 32-bit header entry a tile to memory through two AXI4 write managers. It is
-built in ASAP7 at 1.45 GHz, about 290,000 cells and 80 SRAM macros, in two
+built in ASAP7 at 1.45 GHz, about 372,000 placed cells and 80 SRAM macros, in two
 levels: the spine (``twe_top``) and four placed copies of one hardened
 partition (``twe_partition``). What is seen at the ports and registers is given
 in the interface specification and is not repeated here.
@@ -183,6 +183,110 @@ plus its receive FIFOs. ``LANES`` is set to the value whose cell count in the
 first synthesis run comes nearest 66,000 cells a partition, and that run is
 recorded in runs/. If it comes out below six, the goal and the blanking rule
 are restated here.
+
+Size of the spine
+~~~~~~~~~~~~~~~~~
+
+The spine came out far above its estimate of 28,000 cells. The frozen RTL
+synthesizes to 74,872 cells in the spine (the build of run R19), and the routed
+layout R19 has 98,828. With 68,300 cells in each routed partition the chip holds
+about 372,000 cells as placed, against the 290,000 first planned. The design
+was neither padded nor cut to come nearer the estimate. The table gives the
+cells of each unit (the instance subtrees of ``twe_top`` outside
+``u_partition0`` to ``u_partition3``) at both stages.
+
+===============================  ======  ======  ======  ======  ======  ======  ======
+stage                            synthesis               after routing
+-------------------------------  ----------------------  ------------------------------
+unit                              flops   logic   total   flops   logic   added   total
+===============================  ======  ======  ======  ======  ======  ======  ======
+pixel FIFOs                       5,856   4,130   9,986   5,856   4,130   1,809  11,795
+boundary register stages          3,096   3,040   6,136   3,096   3,040   5,796  11,932
+receive FIFOs                    17,740   9,563  27,303  17,740   9,496   4,853  32,089
+contexts                          3,744      32   3,776   3,744      32     514   4,290
+address units                     1,468   7,985   9,453   1,468   7,850   1,060  10,378
+header collectors                 2,088     379   2,467   2,088     322   1,104   3,514
+AXI managers                      1,536   5,458   6,994   1,536   5,129   3,158   9,823
+frame trackers                    1,424   5,106   6,530   1,424   5,055     322   6,801
+command unit                        389   1,326   1,715     389   1,305     685   2,379
+reset control                        15      60      75      15      56     132     203
+top-level glue and shared logic       0     437     437       0     324   1,329   1,653
+clock trees                           0       0       0       0       0   3,971   3,971
+spine in all                     37,356  37,516  74,872  37,356  36,739  24,733  98,828
+===============================  ======  ======  ======  ======  ======  ======  ======
+
+Flops are the same 37,356 at both stages, because the scan swap keeps their
+names. Logic includes the 304 clock gates. After routing, the logic column
+holds the synthesized cells that the layout kept, and the added column the
+cells that it put in. The clock tree buffers have a row of their own, since
+each tree serves many units.
+
+The receive FIFOs alone have 27,303 synthesized cells, nearly the whole
+estimate. Their beat stores hold 16,384 flops, and reading the head beat out of
+them takes a 16-way AND-OR of 256 bits in each FIFO.
+
+The names of synthesized logic carry no hierarchy, and neither do the buffers
+that the layout adds, so every such cell is placed by its connections. We
+follow a cell's fan-in and fan-out through other logic to the flops and clock
+gates at the ends, whose names do carry the hierarchy. The cell counts with the
+one unit that it both reads from and feeds, else with the one unit that it
+reads from, else with the one that it feeds. A hold buffer therefore counts
+with the unit that launches its path, unless the path starts at a port or a
+partition pin. The order of the rules matters most for the receive FIFOs' read
+multiplexers, which feed the managers' write data registers. They count with
+the receive FIFOs, where the RTL has them. What
+remains serves several units and forms the row of top-level glue: the gating
+of the handshake outputs by the core reset, the buffers from the partitions'
+scan outputs to the scan ports, and after routing the ``scan_en`` buffer
+tree.
+
+The layout added 24,733 cells to the spine and removed 777 of the synthesized
+ones. Of its 10,709 hold buffers, 4,207 count with the boundary register
+stages and 2,764 with the receive FIFOs.
+
+=========================  ======
+change by the layout        cells
+=========================  ======
+hold buffers               10,709
+repair buffers              7,356
+port buffers                1,411
+clock tree buffers          3,971
+restructured logic          1,195
+tie cells                      91
+synthesized cells removed    -777
+=========================  ======
+
+The table was generated by ``doc/spine_size.py`` (``make spine-size``) from
+the synthesized and routed netlists of the top, with the LEF views of the cells
+for the pin directions. The script checks that its totals equal the synthesis
+report and the routed DEF's cells (fill, taps and partitions left out).
+
+Three quarters of the spine's flops are storage. Each receive FIFO holds 16
+beats of 256 bits and 7 descriptors of 37 bits behind its head register
+(17,420 flops in all four), each pixel FIFO 8 entries of 70 bits (4,480 in all
+eight), each address unit 8 contexts of 117 bits (3,744) and each header
+collector 8 entries of 32 bits (2,048). They stay in flops rather than SRAM
+macros for three reasons that the design shows:
+
+* Every store is shallower than the smallest macro. The payload queue's
+  ``fakeregfile_64x64`` has 64 words and the smallest memory of the kit has 32,
+  while the spine's stores have 8 or 16 entries. A receive FIFO in
+  ``fakeregfile_64x64`` macros would take four of them side by side, each a
+  quarter used.
+* The reads need ports that a macro does not have. A manager loads the head
+  beat of a receive FIFO into its write data registers in the cycle that it
+  selects it, read from the flops through a one-hot AND-OR, and the pop that
+  comes late from ``wready`` only moves a pointer. The address unit reads the
+  head descriptor straight from a flop, and a header collector sends all eight
+  entries at once as one beat. A macro gives one word, one read clock edge
+  after its address.
+* A pixel FIFO is written on its pixel clock and read on ``clk``. Its entries
+  are read without a synchronizer, since each was written at least two core
+  cycles before its Gray pointer arrived, and the constraints bound that
+  register-to-register path to one core period.
+
+The storage flops are scan flops like every other flop of the spine, so the
+scan chains cover them.
 
 Strip buffer
 ~~~~~~~~~~~~
