@@ -69,6 +69,88 @@ north, middle   ``cmd_``, ``rsp_``, ``clk``, ``rst_n``
 north, east     ``axi1_``
 ==============  ====================================================
 
+Supply and power grid
+---------------------
+
+The block has one supply, ``VDD`` and ``VSS``, in one voltage domain. The
+spine's supply pins are its M9 mesh straps, 32 a net, each 1.6 um wide and
+running the whole height of the die, and the chip's grid connects to them. The
+DEF also marks as pin shapes the ends of the M8 straps on the west and east
+edges and of the M7 straps on the south edge.
+
+Each partition has its supply pins on M6 only: 71 straps a net, 0.288 um wide,
+across its whole width. Over the partitions the spine runs its M7 straps, which
+join those pins to the M8 and M9 mesh above.
+
+=========  =====================================  ==================================
+layer      spine                                  partition
+=========  =====================================  ==================================
+M1, M2     rails on the cell rows                 rails on the cell rows
+M5         0.12 um straps, a pair every 5.4 um    0.12 um straps, a pair every
+                                                  2.7 um, and every 1.8 um over the
+                                                  macros
+M6         0.288 um straps, every 5.4 um          0.288 um straps, every 2.7 um;
+                                                  the supply pins
+M7         0.544 um straps, every 10.8 um, also   none
+           over the partitions
+M8, M9     1.6 um mesh, every 20 um; the          none
+           supply pins on M9
+=========  =====================================  ==================================
+
+The static IR drop may be 3% a rail, and the drops of the two levels add, so
+the partition is allowed 1% and the spine 2%. The partition's straps are twice
+as dense as the spine's, because at a 5.4 um pitch its drop reached 1.55%.
+
+=========  =========  ============  ===
+level      allowed    measured      run
+=========  =========  ============  ===
+partition  1%         0.49%         S13
+spine      2%         1.61%         S14
+=========  =========  ============  ===
+
+Together that is 2.10% of the 3%. The macro power that the grid is sized for is
+given in the plan, section Top level.
+
+Partitions in the spine
+-----------------------
+
+The four partitions are copies of one netlist and one layout. The two on the
+west side of the spine are placed R0, and the two on the east side MY, so that
+every copy has its pin edge toward the spine and its pins in the same order
+from south to north. The DEF writes these orientations as ``N`` and ``FN``.
+The partition's LEF carries ``SYMMETRY X Y``, without which the mirrored
+copies could not be placed.
+
+================  ==========  ===========  ====================
+instance          place       orientation  origin (um)
+================  ==========  ===========  ====================
+``u_partition0``  south-west  R0           0, 0
+``u_partition1``  north-west  R0           0, 194.112
+``u_partition2``  south-east  MY           355.104, 0
+``u_partition3``  north-east  MY           355.104, 194.112
+================  ==========  ===========  ====================
+
+The partition is 285.120 x 190.080 um, so the two copies on each side are
+4.032 um apart. The partition's own sign-off runs in its own frame, and the
+flat timing of the whole chip times each placed copy with its extraction.
+
+All signal pins of the partition are on M4 on its east edge, in its own frame,
+which is the edge that faces the spine in every copy. From south to north:
+
+==============  ==============================================================
+stretch (um)    pins
+==============  ==============================================================
+1.2 to 79.5     ``in0_``, then ``in1_``
+80.0 to 103.8   ``reg_addr``, ``reg_rdata``, ``reg_rvalid``, ``reg_valid``,
+                ``reg_wdata``
+95.0            ``clk``
+104.1 to 110.1  ``reg_write``, ``rst_n``, ``scan_en``, ``scan_in``,
+                ``scan_out``, ``test_mode``
+110.4 to 188.9  ``beat_``, then ``tile_``
+==============  ==============================================================
+
+``clk`` stands in the middle of the edge, among the ``reg_wdata`` pins.
+
 Programming a context
 ---------------------
 
