@@ -201,6 +201,44 @@ of the frames in between is not kept. The partition counters (LINES_DROPPED,
 ROWS_SKIPPED, FRAMES_BROKEN, FRAMES_DROPPED) and TILES_DROPPED_N explain a
 broken frame.
 
+Test setup
+----------
+
+This section is a stub. It gives the scan structure and the rules that the
+block's timing assumes. No test patterns have been generated yet.
+
+For shift, ``scan_en`` and ``test_mode`` are high, every clock runs at 10 ns
+and every reset pin is held high. With ``test_mode`` high the raw reset pins
+reach the registers, so a reset pulse would clear the chains. ``scan_in[43:0]``
+and ``scan_out[43:0]`` are the ends of 44 chains, and each chain stays in one
+clock domain.
+
+===================  ================  =======  ========================
+scan ports           clock             chains   flops a chain
+===================  ================  =======  ========================
+0 to 3               ``clk``           4        8,045, 8,045, 8,045,
+                                                8,043 (spine)
+4 to 11              ``pix0_clk`` to   one a    643
+                     ``pix7_clk``      domain
+12 + 8k to 19 + 8k   ``clk``           8 a      2,353, the last one
+                                       copy     2,350 (partition k)
+===================  ================  =======  ========================
+
+``clk`` therefore has 36 chains and each pixel clock one. A load takes as many
+shift cycles as the longest chain, 8,045, or 80.5 us at 10 ns. The scan flops
+have only an inverted output, so every chain inverts at each flop. The 34
+flops of the reset synchronizers are on no chain.
+
+Capture works one clock domain at a time. In a capture cycle the tester pulses
+exactly one of the nine clocks, and two capture pulses of different domains are
+at least one tester period (10 ns) apart. The block relies on this, because
+hold across the crossings between the pixel clocks and ``clk`` is not timed in
+either mode.
+
+The scan simulation of the routed netlists shifts every chain and takes one
+capture cycle, in step with an ideal ``scan_en``. It does not compare the
+captured values with the RTL, and it has no timing.
+
 Hand-off views
 --------------
 
