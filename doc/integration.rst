@@ -242,22 +242,58 @@ captured values with the RTL, and it has no timing.
 Hand-off views
 --------------
 
-The Makefile builds all these views from a clean checkout.
+There is no hand-off target yet. Today ``make gds`` and ``make views`` build
+the layout views below into ``build/flow``, the SDC files are the constraints
+in the repository, and flat timing is a check that writes reports. The Makefile
+builds no LEF or Liberty view of the spine.
 
-=============  =========================  =====================================
-view           levels and corners         notes
-=============  =========================  =====================================
-GDS            spine and partition        the spine holds four partitions
-LEF            spine and partition        pins on the sides above
-Liberty        both levels, SS and FF     the partition's has its measured
-                                          clock insertion
-netlist        spine and partition        after routing
-SPEF           both levels, SS and FF     extracted parasitics
-SDC            both levels, func and      the partition's holds the budgets
-               shift                      from the spine's floorplan
-flat timing    both levels together       func and shift at SS and FF, with
-                                          extracted parasitics
-=============  =========================  =====================================
+=============  =========================  ==================  =====================================
+view           levels and corners         built by            notes
+=============  =========================  ==================  =====================================
+GDS            spine and partition        ``make gds``        the spine's holds the partition's
+                                                              four times
+DEF, netlist   spine and partition        ``make gds``        after routing and fill
+SPEF           spine and partition        ``make gds``        one extraction a level, read at both
+                                                              SS and FF
+LEF            partition                  ``make views``      pins as above, ``SYMMETRY X Y``
+Liberty        partition, SS, TT and FF   ``make views``      with the partition's clock insertion
+                                                              at each corner
+SDC            both levels, func and      repository          the partition's holds the budgets
+               shift                                          from the spine's floorplan
+flat timing    both levels together       ``make              func and shift at SS and FF, with
+                                          flat-timing``       extracted parasitics
+=============  =========================  ==================  =====================================
 
 The README's table of targets against measured results states how far the
 design is signed off.
+
+Known weaknesses
+----------------
+
+They were found by the checks or by reasoning, and the figures name their
+runs.
+
+* ``pixN_rst_n`` keeps the pixel port budget of 445 ps, counted from the mean
+  pixel clock arrival, and its crossing into the core domain has one core
+  period from the same reference. That leaves 19.3 ps in the sign-off of R19
+  (S14), and the margin depends on the pixel trees staying near their 160 to
+  205 ps of insertion.
+* The top's port paths are thin. ``rsp_ready`` and a writer's receive FIFO read
+  +11.0 ps of setup at SS in S14. The routed ECO that closed them moved hold
+  buffers to SLVT and strengthened buffers by rule, so any change of the
+  spine's placement has to run it again.
+* The partition's hold in ``shift`` is +3.9 ps at FF in S13, inside the 4 to
+  6 ps by which flat hold inside a block can read worse. The flat timing of the
+  whole chip in ``shift`` finds no hold path under +8.6 ps.
+* Five mutants survive, three in the partition's draw (S13) and two in the
+  top's (S14). None changes anything that the specification lets the top-level
+  testbench see: a counter reset that the spine always meets with a zero
+  increment, an abort that never coincides with a beat, unfinished words that
+  the packer masks, a tag bit that two clocks restore, and a free-entry count
+  that the open-tile limit already covers. A partition-level bench would reach
+  the first.
+* Equivalence at the top runs with the control rule off, so glitches and clock
+  crossings are not proved there. Scan and ``test_mode`` are held off on both
+  levels.
+* The flow's reports read each level's extraction for both corners from one
+  SPEF in one session. The sign-off and flat figures are the ones that count.
