@@ -270,3 +270,4 @@ flow-clean:
 FORCE:
 
 include checks.mk
+include checks/handoff.mk
