@@ -108,7 +108,7 @@ $(foreach level,twe_partition twe_top,$(foreach mode,func shift,$(eval $(call ha
 # Partition budgets: one session a mode and corner on the routed top
 BUDGET_INPUTS = $(TOP)/9_final.odb $(TOP)/9_final.spef $(BLOCK)/twe_partition_SS.lib $(BLOCK)/twe_partition_FF.lib \
 	$(REPORTS)/twe_partition_views_SS.txt $(REPORTS)/twe_partition_views_FF.txt \
-	flow/top/budgets.tcl $(COMMON_TCL) constraints/twe_top.sdc /opt/signoff/sdc.tcl
+	flow/top/budgets.tcl $(COMMON_TCL) constraints/twe_top.sdc constraints/twe_partition.sdc /opt/signoff/sdc.tcl
 
 $(HANDOFF_SUMS)/budgets.sum: handoff-force
 	$(call handoff_hash,$(BUDGET_INPUTS))

@@ -69,13 +69,25 @@ proc pin_group {name} {
     return $base
 }
 
+# The partition's constraints apply their clock uncertainty to output delays
+# again, so the output delays leave out the top's.
+set file [open constraints/twe_partition.sdc]
+set partition_sdc [read $file]
+close $file
+foreach side {setup hold} {
+    if {![regexp "set_clock_uncertainty -$side (\\S+)" $partition_sdc -> uncertainty($side)]} {
+        error "no $side uncertainty in constraints/twe_partition.sdc"
+    }
+}
+
 # Boundary delays of one partition pin, as set_input_delay and
 # set_output_delay against clk with the spine's latency as source latency:
 # input max = latest arrival - late latency, min = earliest - early latency;
-# output max = period + early latency - earliest setup required time,
-# min = late latency - latest hold required time.
+# output max = period + early latency - earliest setup required time - setup
+# uncertainty, min = late latency - latest hold required time + hold
+# uncertainty.
 proc pin_budget {pin direction early_latency late_latency} {
-    global period
+    global period uncertainty
     if {$direction eq "input"} {
         set times [edge_times report_arrival $pin]
         if {![llength $times]} {
@@ -91,7 +103,8 @@ proc pin_budget {pin direction early_latency late_latency} {
     }
     set hold_required [tcl::mathfunc::max {*}[lmap pair $times { lindex $pair 0 }]]
     set setup_required [tcl::mathfunc::min {*}[lmap pair $times { lindex $pair 1 }]]
-    list [expr {$period + $early_latency - $setup_required}] [expr {$late_latency - $hold_required}]
+    list [expr {$period + $early_latency - $setup_required - $uncertainty(setup)}] \
+        [expr {$late_latency - $hold_required + $uncertainty(hold)}]
 }
 
 # The partition's own insertion, from the report of its timing views
