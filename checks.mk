@@ -90,7 +90,7 @@ test: ci
 SIGNOFF_JOBS_PARTITION ?= 6
 SIGNOFF_JOBS_TOP ?= 6
 SIGNOFF_TIMES := $(SIGNOFF_RUNS)/times.txt
-SIGNOFF_HANDOFF ?=
+SIGNOFF_HANDOFF ?= handoff
 OWN_CHECKS := flat-timing flat-clock check-final reset-x scan-sim equiv
 
 signoff-partition:
