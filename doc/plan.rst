@@ -546,6 +546,16 @@ capture cycle. They are timed as shift-mode paths, and ``scan_en`` gets a
 buffer tree of its own. A scan shift simulation through all chains, with a
 capture cycle, runs at the spine level.
 
+Capture works one clock domain at a time. With ``scan_en`` low, the tester
+pulses exactly one of the nine clocks in a capture cycle, and two capture
+pulses of different domains are at least one tester period (10 ns) apart. A
+path across a pixel FIFO crossing then launches and captures on different
+pulses, so its hold is met by the procedure and its setup has a whole tester
+period. This is why the constraints keep hold across the crossings false in
+``shift`` as in ``func``. Pulsing two domains in the same capture cycle is not
+allowed, because those paths have no hold check. Shift itself never crosses a
+domain, since every chain stays in one.
+
 Memory models
 -------------
 
