@@ -147,6 +147,23 @@ def read_report(path):
     return chains
 
 
+def tails(level, elements):
+    """Inversions from each flop's QN to the chain's end, in chain order."""
+    result = []
+    tail = 0
+    for kind, item, after in reversed(elements):
+        tail += after
+        if kind == "flop":
+            result.append(tail % 2)
+            tail += 1
+            continue
+        instance, inner_index = item
+        inner = level.blocks[instance.cell].chains[inner_index]
+        result.extend((inner_tail + tail) % 2 for inner_tail in reversed(inner["tails"]))
+        tail += inner["parity"]
+    return result[::-1]
+
+
 def analyse(level, report, count):
     """Chains of a level, flattened to flops, with every structural fault."""
     module = level.module
@@ -185,6 +202,8 @@ def analyse(level, report, count):
         clock_names = sorted(str(clock) for clock in clocks)
         if len(clocks) > 1:
             chain_faults.append(f"mixes clocks {', '.join(clock_names)}")
+        elif clocks and clock_names[0] not in clock_domains(module):
+            chain_faults.append(f"clocked by {clock_names[0]}, which is no clock port")
         record = {"chain": index, "length": len(flops), "parity": inversions % 2, "clocks": clock_names}
         if index in report:
             clock, length = report[index]
@@ -198,6 +217,7 @@ def analyse(level, report, count):
         record["blocks"] = [[item[0].name, item[1]] for kind, item, after in elements if kind == "block"]
         record["faults"] = chain_faults
         record["flops"] = flops
+        record["tails"] = tails(level, elements)
         chains.append(record)
 
     # Every scan flop on exactly one chain
@@ -258,48 +278,70 @@ class Block:
         self.faults = faults
 
 
-def design_ports(module):
+def clock_domains(module):
+    """Clock ports, clk first and then in the order of their numbers."""
+    clocks = [port for port, direction in module.ports.items() if direction == "input" and port.endswith("clk")]
+    return sorted(clocks, key=lambda port: (port != "clk", int(re.sub(r"\D", "", port) or 0), port))
+
+
+def design_ports(module, instance="dut", scan=True):
     """Testbench connections of every port, by the design's naming."""
+    domains = clock_domains(module)
     lines = []
     for port, direction in module.ports.items():
         if port in ("scan_in", "scan_out"):
-            value = port
+            value = port if scan else ("'0" if direction == "input" else "")
         elif port == "scan_en":
             value = "scan_enable"
         elif port == "test_mode":
             value = "1'b1"
         elif direction == "output":
             value = ""
-        elif port.endswith("clk"):
-            value = "clock"
+        elif port in domains:
+            value = f"clocks[{domains.index(port)}]"
         elif port.endswith("rst_n"):
             value = "1'b1"
         else:
             value = "'0"
         lines.append(f"    .{port}({value})")
-    return f"{module.name} dut (\n" + ",\n".join(lines) + "\n);\n"
+    return f"{module.name} {instance} (\n" + ",\n".join(lines) + "\n);\n"
+
+
+def spans(numbers):
+    """Numbers as ranges, such as 0-3,12-43."""
+    parts = []
+    for number in sorted(numbers):
+        if parts and parts[-1][1] == number - 1:
+            parts[-1][1] = number
+        else:
+            parts.append([number, number])
+    return ",".join(f"{first}-{last}" if last > first else str(first) for first, last in parts) or "none"
 
 
 def write_level(out, module, chains, faults):
     os.makedirs(out, exist_ok=True)
+    domains = clock_domains(module)
     lengths = ", ".join(str(record["length"]) for record in chains)
     parities = ", ".join(str(record["parity"]) for record in chains)
+    names = ", ".join(f'"{name}"' for name in domains)
     with open(os.path.join(out, "chains.svh"), "w") as handle:
         handle.write("// Written by checks/scan/chains.py from the netlist\n")
         handle.write(f"localparam int CHAINS = {len(chains)};\n")
         handle.write(f"localparam int LONGEST = {max(record['length'] for record in chains)};\n")
         handle.write(f"localparam int LENGTH [CHAINS] = '{{{lengths}}};\n")
         handle.write(f"localparam bit PARITY [CHAINS] = '{{{parities}}};\n")
+        handle.write(f"localparam int DOMAINS = {len(domains)};\n")
+        handle.write(f"localparam string DOMAIN_NAME [DOMAINS] = '{{{names}}};\n")
     with open(os.path.join(out, "dut.svh"), "w") as handle:
         handle.write("// Written by checks/scan/chains.py from the netlist\n")
         handle.write(design_ports(module))
     with open(os.path.join(out, "order.txt"), "w") as handle:
         for record in chains:
-            for position, name in enumerate(record["flops"]):
-                handle.write(f"{record['chain']} {position} {name}\n")
-    summary = [{key: value for key, value in record.items() if key != "flops"} for record in chains]
+            for position, (name, tail) in enumerate(zip(record["flops"], record["tails"])):
+                handle.write(f"{record['chain']} {position} {tail} {name}\n")
+    summary = [{key: value for key, value in record.items() if key not in ("flops", "tails")} for record in chains]
     with open(os.path.join(out, "trace.json"), "w") as handle:
-        json.dump({"top": module.name, "chains": summary, "faults": faults}, handle, indent=1)
+        json.dump({"top": module.name, "domains": domains, "chains": summary, "faults": faults}, handle, indent=1)
 
 
 def main():
@@ -350,8 +392,16 @@ def main():
     write_level(os.path.join(arguments.out, "partition"), partition, part_chains, part_faults)
     write_level(arguments.out, top, top_chains, part_lines + top_faults)
 
-    for name, chains, lines in ((PARTITION, part_chains, part_lines), (top.name, top_chains, top_lines)):
-        print(f"{name}: {len(chains)} chains, {sum(record['length'] for record in chains)} flops, {len(lines)} faults")
+    for module, chains, lines in ((partition, part_chains, part_lines), (top, top_chains, top_lines)):
+        print(f"{module.name}: {len(chains)} chains, {sum(record['length'] for record in chains)} flops, "
+              f"{len(lines)} faults")
+        for domain in clock_domains(module):
+            own = [record for record in chains if record["clocks"] == [domain]]
+            print(f"  domain {domain}: {sum(record['length'] for record in own)} flops on chains "
+                  f"{spans([record['chain'] for record in own])}")
+        mixed = [record["chain"] for record in chains if len(record["clocks"]) != 1]
+        if mixed:
+            print(f"  no single domain: chains {spans(mixed)}")
         for line in lines:
             print(f"  FAULT {line}")
     return 1 if part_lines or top_lines else 0

@@ -45,7 +45,7 @@ def main():
     names = {}
     with open(arguments.order) as handle:
         for line in handle:
-            chain, position, name = line.split(maxsplit=2)
+            chain, position, _, name = line.split(maxsplit=3)
             if int(chain) == arguments.chain and int(position) in arguments.positions:
                 names[int(position)] = name.strip()
     if len(names) != 2 or any(name.startswith("u_partition") for name in names.values()):

@@ -109,13 +109,14 @@ def main():
     if wanted:
         with open(os.path.join(os.path.dirname(arguments.trace), "order.txt")) as handle:
             for line in handle:
-                chain, position, name = line.split(maxsplit=2)
+                chain, position, _, name = line.split(maxsplit=3)
                 if (int(chain), int(position)) in wanted:
                     flop_names[int(chain), int(position)] = name.strip()
 
     print(f"{trace['top']}: {count} chains, runs {', '.join(names)}")
     print(f"{'chain':>5}  {'clock':<10} {'stitched':>8} {'traced':>6} {'found':>6} {'parity':>6} "
           f"{'flush bits':>10} {'mismatches':>10} {'unknown':>7} {'captured':>8} {'differ':>6}  verdict")
+    domains = {}
     for record in chains:
         index = record["chain"]
         faults = list(record["faults"])
@@ -151,7 +152,16 @@ def main():
               f"{found_text:>6} {record['parity']:>6} {bits:>10} {mismatches:>10} {unknown:>7} "
               f"{'-' if changed is None else changed:>8} {capture:>6}  "
               f"{'FAIL' if faults else 'pass'}")
+        domain = domains.setdefault(",".join(record["clocks"]) or "none", [0, 0, 0, 0, 0])
+        for place, value in enumerate((1, record["length"], changed or 0, capture, bool(faults))):
+            domain[place] += value
         notes.extend(f"chain {index}: {fault}" for fault in faults)
+
+    print()
+    print(f"{'domain':<10} {'chains':>6} {'flops':>7} {'captured':>8} {'differ':>6}  verdict")
+    for name, (number, flops, changed, capture, failed) in domains.items():
+        print(f"{name:<10} {number:>6} {flops:>7} {changed:>8} {capture:>6}  {'FAIL' if failed else 'pass'}")
+    print()
 
     for note in notes:
         print(f"FAIL {note}")

@@ -1,10 +1,12 @@
 // Scan shift and capture testbench for a routed netlist
-// Every chain is loaded with its own pseudo-random pattern, the design takes
-// one capture clock with scan_en low, and the chains are unloaded while a
-// second pattern goes in. Both patterns must come out of scan_out after as
-// many shifts as the chain has flops, with the chain's parity. The captured
-// bits are written to a file and compared with the reference run (+reference),
-// in which every scan flop and clock gate takes scan_en from the testbench.
+// Every chain is loaded with its own pseudo-random pattern while all clocks
+// pulse together. With scan_en low, each clock domain then takes one capture
+// pulse on its own, clk first and the pixel clocks after it, one tester period
+// apart. The chains are unloaded while a second pattern goes in. Both patterns
+// must come out of scan_out after as many shifts as the chain has flops, with
+// the chain's parity. The captured bits are written to a file and compared
+// with the reference run (+reference), in which every scan flop and clock gate
+// takes scan_en from the testbench.
 `timescale 1ns / 1ps
 
 module scan_tb;
@@ -14,16 +16,14 @@ module scan_tb;
     localparam int MARGIN = 256;
     localparam int SHIFTS = LONGEST + MARGIN;
     localparam int WINDOW = 64;
-    localparam int LIMIT = 2 * SHIFTS + 16;
+    localparam int LIMIT = 2 * SHIFTS + DOMAINS + 16;
 
-    logic clock = 1'b0;
+    logic [DOMAINS-1:0] clocks = '0;
     logic scan_enable = 1'b1;
     logic [CHAINS-1:0] scan_in = '0;
     wire [CHAINS-1:0] scan_out;
 
     `include "dut.svh"
-
-    always #5ns clock = ~clock;
 
     bit load_in [CHAINS][SHIFTS];
     bit unload_in [CHAINS][SHIFTS];
@@ -71,6 +71,12 @@ module scan_tb;
         scan_override::scan_enable = value;
     endfunction
 
+    // One tester period, in which the clocks of the mask rise at 5 ns
+    task automatic pulse(logic [DOMAINS-1:0] mask);
+        #5ns clocks = mask;
+        #5ns clocks = '0;
+    endtask
+
     task automatic run();
         int seed = 1;
         string capture_file = "capture.txt";
@@ -83,10 +89,10 @@ module scan_tb;
         fill(seed);
         set_enable(1'b1);
 
-        // Load
+        // Load, every clock together
         for (int shift = 0; shift <= SHIFTS; shift++) begin
             if (shift > 0)
-                @(negedge clock);
+                pulse('1);
             for (int chain = 0; chain < CHAINS; chain++)
                 load_out[chain][shift] = scan_out[chain];
             if (shift < SHIFTS)
@@ -94,15 +100,18 @@ module scan_tb;
                     scan_in[chain] = load_in[chain][shift];
         end
 
-        // Capture: scan_en low for exactly one rising edge
+        // Capture, one domain a tester period, scan_en low throughout
         set_enable(1'b0);
-        @(negedge clock);
+        for (int domain = 0; domain < DOMAINS; domain++) begin
+            $display("capture pulse on %s at %0d ns", DOMAIN_NAME[domain], $time + 5);
+            pulse(1 << domain);
+        end
         set_enable(1'b1);
 
         // Unload
         for (int shift = 0; shift < SHIFTS; shift++) begin
             if (shift > 0)
-                @(negedge clock);
+                pulse('1);
             for (int chain = 0; chain < CHAINS; chain++)
                 unload_out[chain][shift] = scan_out[chain];
             for (int chain = 0; chain < CHAINS; chain++)
@@ -161,9 +170,8 @@ module scan_tb;
         run();
 
     initial begin
-        repeat (LIMIT)
-            @(posedge clock);
-        $fatal(1, "watchdog: no end after %0d clock cycles", LIMIT);
+        #(LIMIT * 10ns);
+        $fatal(1, "watchdog: no end after %0d tester periods", LIMIT);
     end
 
 endmodule
