@@ -7,6 +7,8 @@ SCAN_TOP_NETLIST ?= $(TOP)/9_final.v
 SCAN_PART_NETLIST ?= $(PART)/9_final.v
 SCAN_TOP_CHAINS ?= $(REPORTS)/twe_top_chains.txt
 SCAN_PART_CHAINS ?= $(REPORTS)/twe_partition_chains.txt
+SCAN_TOP_GOLDEN ?= $(TOP)/1_synth.v
+SCAN_PART_GOLDEN ?= $(PART)/1_synth.v
 
 SCAN := build/scansim
 SCAN_MODELS := rtl/models/fakeram_256x128.v rtl/models/fakeregfile_64x64.v
@@ -15,16 +17,23 @@ SCAN_TIMEOUT := 900
 
 .PHONY: scan-sim scan-sim-bad
 
-# Cell models and chain trace: folder, top netlist, partition netlist. The
-# trace's own verdict is left to the report, so that the runs still go ahead.
+# Cell models, chain trace and golden netlist: folder, top netlist, partition
+# netlist. The golden netlist is the pre-scan synthesis of each level, which
+# the equivalence check ties to the RTL with scan_en low. The verdicts of the
+# trace and the golden pairing are left to the report, so that the runs still
+# go ahead.
 define scan_prepare
 	@test -n '$(value sim_build_bench)' -a -n '$(value sim_run_bench)' -a -n '$(SIM_BENCH_ZEROS)' \
 		|| { echo "tools/flow.mk defines no netlist bench commands"; exit 1; }
 	rm -rf $(1) && mkdir -p $(1)/runs $(1)/partition/runs
-	python3 checks/scan/cells.py --platform $(SCAN_CELLS) --own checks/scan/seq_cells.v --out $(1)/cells.v $(2) $(3)
+	python3 checks/scan/cells.py --platform $(SCAN_CELLS) --own checks/scan/seq_cells.v --out $(1)/cells.v \
+		$(2) $(3) $(SCAN_TOP_GOLDEN) $(SCAN_PART_GOLDEN)
 	-python3 checks/scan/chains.py --top $(2) --partition $(3) --top-report $(SCAN_TOP_CHAINS) \
 		--partition-report $(SCAN_PART_CHAINS) --cells $(1)/cells.v $(SCAN_MODELS) --out $(1) > $(1)/trace.log 2>&1; \
 		cat $(1)/trace.log
+	-python3 checks/scan/golden.py --top $(2) --partition $(3) --golden-top $(SCAN_TOP_GOLDEN) \
+		--golden-partition $(SCAN_PART_GOLDEN) --models $(SCAN_MODELS) --out $(1) > $(1)/golden.log 2>&1; \
+		cat $(1)/golden.log
 endef
 
 # Bench build and runs of one level: level folder, cells, netlists. Each
@@ -34,7 +43,7 @@ scan_run = timeout $(SCAN_TIMEOUT) $(1)/model/bench $(2) +capture=$(1)/runs/$(3)
 	echo $$? > $(1)/runs/$(3).rc
 
 define scan_level
-	printf '%s\n' $(2) $(SCAN_MODELS) $(3) checks/scan/scan_tb.sv > $(1)/files.f
+	printf '%s\n' $(2) $(SCAN_MODELS) $(3) $(1)/golden.v checks/scan/scan_tb.sv > $(1)/files.f
 	-timeout $(SCAN_TIMEOUT) $(call sim_build_bench,$(1)/model,scan_tb,$(1),$(1)/files.f) > $(1)/build.log 2>&1; \
 		echo $$? > $(1)/build.rc; grep -E '%Error|error:' $(1)/build.log | head -20
 	-$(call scan_run,$(1),$(SIM_BENCH_ZEROS),test0)
@@ -43,9 +52,9 @@ define scan_level
 	-$(call scan_run,$(1),$(SIM_BENCH_ONES) +reference,reference1)
 endef
 
-scan_report = python3 checks/scan/report.py --trace $(1)/trace.json --runs $(1)/runs --build $(1)/build.rc \
-	--pairs test0:reference0 test1:reference1 --failures $(1)/failures.txt $(2) > $(1)/report.txt; \
-	status=$$?; cat $(1)/report.txt; exit $$status
+scan_report = python3 checks/scan/report.py --trace $(1)/trace.json --golden $(1)/golden.json --runs $(1)/runs \
+	--build $(1)/build.rc --pairs test0:reference0 test1:reference1 --failures $(1)/failures.txt $(2) \
+	> $(1)/report.txt; status=$$?; cat $(1)/report.txt; exit $$status
 
 # The partition also runs standalone, once in four states, where an unknown
 # bit at scan_out after loading shows as such.

@@ -61,6 +61,7 @@ def main():
     if missing:
         print(f"no model for {len(missing)} cells: {' '.join(missing)}", file=sys.stderr)
         return 1
+    written.extend(text + "\n" for name, text in sorted(own.items()) if not FLAVOUR.match(name))
     with open(arguments.out, "w") as handle:
         handle.write("// Written by checks/scan/cells.py from the platform's models and checks/scan/seq_cells.v\n")
         handle.write("`timescale 1ns / 1ps\n\n")

@@ -73,7 +73,7 @@ def main():
         for chain in copy_chains:
             handle.write(f"required capture chain {chain}\n")
         for chain in [arguments.chain, *copy_chains]:
-            for kind in ("trace", "flush", "capture"):
+            for kind in ("trace", "flush", "capture", "value"):
                 handle.write(f"allowed {kind} chain {chain}\n")
     print(f"{copy} takes scan_en through scan_en_delay; chain {arguments.chain} swaps the links of "
           f"{names[first]} and {names[second]}")

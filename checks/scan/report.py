@@ -31,20 +31,51 @@ def read_run(folder, name, chains):
     return results, None
 
 
-def read_capture(path):
+def read_capture(path, kind="chain"):
+    """Captured bits by chain; golden lines also give the golden chain's flush mismatches."""
     bits = {}
     if not os.path.exists(path):
         return None
     with open(path) as handle:
         for line in handle:
             words = line.split()
-            bits[int(words[1])] = words[2] if len(words) > 2 else ""
+            if not words or words[0] != kind:
+                continue
+            if kind == "golden":
+                bits[int(words[1])] = (int(words[2]), words[3] if len(words) > 3 else "")
+            else:
+                bits[int(words[1])] = words[2] if len(words) > 2 else ""
     return bits
+
+
+def golden_values(runs, pairs, count, lengths, skip):
+    """Bits where the routed netlist's capture differs from the golden one, by chain and run, and the runs without them."""
+    values = {}
+    problems = []
+    for name in [run for pair in pairs for run in pair.split(":")]:
+        captured = read_capture(os.path.join(runs, f"{name}.txt"))
+        golden = read_capture(os.path.join(runs, f"{name}.txt"), "golden")
+        if captured is None or golden is None or len(captured) != count or len(golden) != count:
+            problems.append(name)
+            continue
+        for chain in range(count):
+            flush, expected = golden[chain]
+            ours = captured[chain]
+            length = lengths[chain]
+            compared = [index for index in range(length) if (chain, length - 1 - index) not in skip]
+            if len(ours) != length or len(expected) != length:
+                values.setdefault(chain, []).append((name, flush, length, len(compared), None))
+                continue
+            wrong = [index for index in compared if ours[index] != expected[index]]
+            first = length - 1 - wrong[0] if wrong else None
+            values.setdefault(chain, []).append((name, flush, len(wrong), len(compared), first))
+    return values, problems
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--trace", required=True, help="trace.json of the level")
+    parser.add_argument("--golden", required=True, help="golden.json of the level, the pairing with the pre-scan netlist")
     parser.add_argument("--runs", required=True, help="folder of the runs' logs, exit codes and captured bits")
     parser.add_argument("--build", help="exit code of the bench build")
     parser.add_argument("--pairs", nargs="+", default=[], help="TEST:REFERENCE runs whose captured bits must agree")
@@ -102,20 +133,34 @@ def main():
                 position = next((index for index, (one, other) in enumerate(zip(first, second)) if one != other), 0)
                 differences.setdefault(chain, []).append((wrong, test, position))
 
-    # Flop names of the first differing bits
-    wanted = {(chain, next(record["length"] for record in chains if record["chain"] == chain) - 1 - position)
-              for chain, items in differences.items() for _, _, position in items}
+    # Flop names by chain position
     flop_names = {}
-    if wanted:
-        with open(os.path.join(os.path.dirname(arguments.trace), "order.txt")) as handle:
-            for line in handle:
-                chain, position, _, name = line.split(maxsplit=3)
-                if (int(chain), int(position)) in wanted:
-                    flop_names[int(chain), int(position)] = name.strip()
+    with open(os.path.join(os.path.dirname(arguments.trace), "order.txt")) as handle:
+        for line in handle:
+            chain, position, _, name = line.split(maxsplit=3)
+            flop_names[int(chain), int(position)] = name.strip()
+
+    # Golden netlist: its pairing, then the captured bits of every paired run
+    golden = {"mapped": 0, "unmapped": [], "unchained": [], "faults": ["no golden pairing"]}
+    if os.path.exists(arguments.golden):
+        with open(arguments.golden) as handle:
+            golden = json.load(handle)
+    if golden["faults"] or golden["unmapped"]:
+        failures.add("golden design")
+    notes.extend(f"golden: {fault}" for fault in golden["faults"])
+    notes.extend(f"golden: no pre-scan flop named {name}" for name in golden["unmapped"])
+    unmapped = set(golden["unmapped"])
+    skip = {place for place, name in flop_names.items() if name in unmapped}
+    lengths = {record["chain"]: record["length"] for record in chains}
+    values, problems = golden_values(arguments.runs, arguments.pairs, count, lengths, skip)
+    for name in problems:
+        failures.add(f"run {name}")
+        notes.append(f"run {name}: golden capture missing")
 
     print(f"{trace['top']}: {count} chains, runs {', '.join(names)}")
     print(f"{'chain':>5}  {'clock':<10} {'stitched':>8} {'traced':>6} {'found':>6} {'parity':>6} "
-          f"{'flush bits':>10} {'mismatches':>10} {'unknown':>7} {'captured':>8} {'differ':>6}  verdict")
+          f"{'flush bits':>10} {'mismatches':>10} {'unknown':>7} {'captured':>8} {'differ':>6} "
+          f"{'compared':>8} {'golden':>6}  verdict")
     domains = {}
     for record in chains:
         index = record["chain"]
@@ -147,21 +192,42 @@ def main():
             name = flop_names.get((index, record["length"] - 1 - position), "?")
             faults.append(f"capture in {test}: {wrong} of {record['length']} bits differ from the reference, "
                           f"first at {name}")
+        compared = min((item[3] for item in values.get(index, [])), default=0)
+        golden_wrong = 0
+        for name, flush, wrong, checked, first in values.get(index, []):
+            if first is None and wrong:
+                wrong = record["length"]
+            golden_wrong = max(golden_wrong, wrong)
+            if flush:
+                failures.add(f"value chain {index}")
+                faults.append(f"golden chain in {name}: {flush} flush bits wrong, so it does not follow the routed order")
+            if wrong:
+                failures.add(f"value chain {index}")
+                where = flop_names.get((index, first), "?") if first is not None else "a short capture"
+                faults.append(f"value in {name}: {wrong} of {checked} captured bits differ from the golden netlist, "
+                              f"first at {where}")
+        if index in values and not compared and record["length"]:
+            failures.add(f"value chain {index}")
+            faults.append("no captured bit compared with the golden netlist")
         found_text = ",".join(str(value) if value >= 0 else "none" for value in sorted(found)) or "-"
         print(f"{index:>5}  {','.join(record['clocks']):<10} {record.get('stitched', '-'):>8} {record['length']:>6} "
               f"{found_text:>6} {record['parity']:>6} {bits:>10} {mismatches:>10} {unknown:>7} "
-              f"{'-' if changed is None else changed:>8} {capture:>6}  "
+              f"{'-' if changed is None else changed:>8} {capture:>6} {compared:>8} {golden_wrong:>6}  "
               f"{'FAIL' if faults else 'pass'}")
-        domain = domains.setdefault(",".join(record["clocks"]) or "none", [0, 0, 0, 0, 0])
-        for place, value in enumerate((1, record["length"], changed or 0, capture, bool(faults))):
+        domain = domains.setdefault(",".join(record["clocks"]) or "none", [0, 0, 0, 0, 0, 0, 0])
+        for place, value in enumerate((1, record["length"], changed or 0, capture, compared, golden_wrong, bool(faults))):
             domain[place] += value
         notes.extend(f"chain {index}: {fault}" for fault in faults)
 
     print()
-    print(f"{'domain':<10} {'chains':>6} {'flops':>7} {'captured':>8} {'differ':>6}  verdict")
-    for name, (number, flops, changed, capture, failed) in domains.items():
-        print(f"{name:<10} {number:>6} {flops:>7} {changed:>8} {capture:>6}  {'FAIL' if failed else 'pass'}")
+    print(f"{'domain':<10} {'chains':>6} {'flops':>7} {'captured':>8} {'differ':>6} {'compared':>8} {'golden':>6}  verdict")
+    for name, (number, flops, changed, capture, compared, golden_wrong, failed) in domains.items():
+        print(f"{name:<10} {number:>6} {flops:>7} {changed:>8} {capture:>6} {compared:>8} {golden_wrong:>6}  "
+              f"{'FAIL' if failed else 'pass'}")
     print()
+    print(f"golden: {golden['mapped']} chain flops mapped by name to the pre-scan netlist, "
+          f"{len(golden['unmapped'])} unmapped, {len(golden['unchained'])} pre-scan flops on no chain; "
+          f"captured bits compared in {len(arguments.pairs) * 2} runs")
 
     for note in notes:
         print(f"FAIL {note}")

@@ -6,7 +6,10 @@
 // must come out of scan_out after as many shifts as the chain has flops, with
 // the chain's parity. The captured bits are written to a file and compared
 // with the reference run (+reference), in which every scan flop and clock gate
-// takes scan_en from the testbench.
+// takes scan_en from the testbench. The pre-scan netlist (golden) runs beside
+// the routed one with its flops stitched in the same order and parity, so it
+// is loaded with the same state, takes the same capture pulses and is unloaded
+// through its own chain ends (golden_out).
 `timescale 1ns / 1ps
 
 module scan_tb;
@@ -22,13 +25,17 @@ module scan_tb;
     logic scan_enable = 1'b1;
     logic [CHAINS-1:0] scan_in = '0;
     wire [CHAINS-1:0] scan_out;
+    wire [CHAINS-1:0] golden_out;
 
     `include "dut.svh"
+    `include "golden.svh"
 
     bit load_in [CHAINS][SHIFTS];
     bit unload_in [CHAINS][SHIFTS];
     logic load_out [CHAINS][SHIFTS + 1];
     logic unload_out [CHAINS][SHIFTS];
+    logic golden_load_out [CHAINS][SHIFTS + 1];
+    logic golden_unload_out [CHAINS][SHIFTS];
 
     // Patterns, one xorshift generator a chain
     function automatic void fill(int seed);
@@ -93,12 +100,18 @@ module scan_tb;
         for (int shift = 0; shift <= SHIFTS; shift++) begin
             if (shift > 0)
                 pulse('1);
-            for (int chain = 0; chain < CHAINS; chain++)
+            for (int chain = 0; chain < CHAINS; chain++) begin
                 load_out[chain][shift] = scan_out[chain];
+                golden_load_out[chain][shift] = golden_out[chain];
+            end
             if (shift < SHIFTS)
                 for (int chain = 0; chain < CHAINS; chain++)
                     scan_in[chain] = load_in[chain][shift];
         end
+
+        // Macros are on no chain and took other writes during the load, so the
+        // golden ones start from the routed ones' contents.
+        copy_macros();
 
         // Capture, one domain a tester period, scan_en low throughout
         set_enable(1'b0);
@@ -112,8 +125,10 @@ module scan_tb;
         for (int shift = 0; shift < SHIFTS; shift++) begin
             if (shift > 0)
                 pulse('1);
-            for (int chain = 0; chain < CHAINS; chain++)
+            for (int chain = 0; chain < CHAINS; chain++) begin
                 unload_out[chain][shift] = scan_out[chain];
+                golden_unload_out[chain][shift] = golden_out[chain];
+            end
             for (int chain = 0; chain < CHAINS; chain++)
                 scan_in[chain] = unload_in[chain][shift];
         end
@@ -150,12 +165,25 @@ module scan_tb;
                      chain, length, found, PARITY[chain], found_parity, bits, mismatches, unknown, changed);
         end
 
-        // Captured bits, the flop nearest scan_out first
+        // Captured bits of both netlists, the flop nearest scan_out first,
+        // and the golden chain's flush mismatches
         handle = $fopen(capture_file, "w");
         for (int chain = 0; chain < CHAINS; chain++) begin
             $fwrite(handle, "chain %0d ", chain);
             for (int shift = 0; shift < LENGTH[chain]; shift++)
                 $fwrite(handle, "%b", unload_out[chain][shift]);
+            $fwrite(handle, "\n");
+        end
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            int length = LENGTH[chain] > 0 ? LENGTH[chain] : 1;
+            int mismatches = 0;
+            for (int shift = length; shift <= SHIFTS; shift++)
+                mismatches += golden_load_out[chain][shift] !== (load_in[chain][shift - length] ^ PARITY[chain]);
+            for (int shift = length; shift < SHIFTS; shift++)
+                mismatches += golden_unload_out[chain][shift] !== (unload_in[chain][shift - length] ^ PARITY[chain]);
+            $fwrite(handle, "golden %0d %0d ", chain, mismatches);
+            for (int shift = 0; shift < LENGTH[chain]; shift++)
+                $fwrite(handle, "%b", golden_unload_out[chain][shift]);
             $fwrite(handle, "\n");
         end
         $fclose(handle);

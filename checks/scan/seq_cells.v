@@ -1,6 +1,8 @@
 // Sequential cells of the platform for the scan simulation
 // Every scan flop and clock gate can take its scan enable from the testbench
 // instead of its SE pin, which gives the reference run of the capture check.
+// The golden netlist's flops become golden_flop, which shifts on the
+// testbench's scan enable and otherwise works as DFFHQN.
 
 package scan_override;
     bit active = 1'b0;
@@ -53,6 +55,30 @@ module DFFHQNx1_ASAP7_75t_R (QN, D, CLK);
 
     always @(posedge CLK)
         QN <= ~D;
+endmodule
+
+module DFFHQNx2_ASAP7_75t_R (QN, D, CLK);
+    output reg QN;
+    input D, CLK;
+
+    always @(posedge CLK)
+        QN <= ~D;
+endmodule
+
+module DFFHQNx3_ASAP7_75t_R (QN, D, CLK);
+    output reg QN;
+    input D, CLK;
+
+    always @(posedge CLK)
+        QN <= ~D;
+endmodule
+
+module golden_flop (QN, D, SI, CLK);
+    output reg QN;
+    input D, SI, CLK;
+
+    always @(posedge CLK)
+        QN <= ~(scan_override::scan_enable ? SI : D);
 endmodule
 
 // Set wins over reset, as in the kit's table.
