@@ -70,9 +70,11 @@ scan-sim:
 	($(call scan_report,$(SCAN)/check)) || status=1; \
 	exit $$status
 
-# Damaged top: one partition copy sees scan_en a cycle late, and one chain has
-# two links swapped. The check must report every required failure and nothing
-# outside the damaged chains.
+# Damaged top: one partition copy sees scan_en a cycle late, one chain has two
+# links swapped, and the gate ahead of one pix7_clk flop has its output
+# inverted. Only the golden comparison can see the gate, because the test and
+# reference runs share it. The check must report every required failure and
+# nothing outside the damaged chains.
 BAD_SCAN := $(SCAN)/bad
 
 scan-sim-bad:

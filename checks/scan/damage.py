@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a copy of the top netlist with a late scan_en into one partition copy and two swapped chain links."""
+"""Writes a top netlist with a late scan_en into one partition, two swapped chain links and one inverted gate."""
 
 import argparse
 import re
@@ -14,6 +14,43 @@ def statement_span(text, name):
     return match.start(), text.index(";", match.end())
 
 
+# Swaps that invert the output for every input, so the damaged flop always
+# captures the complement of the golden value
+SWAPS = {"XOR2x1": "XNOR2x1", "XOR2x2": "XNOR2x2", "XNOR2x1": "XOR2x1", "XNOR2x2": "XOR2x2",
+         "INVx1": "BUFx2", "INVx2": "BUFx2", "BUFx2": "INVx1", "HB1xp67": "INVx1", "HB2xp67": "INVx1"}
+STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\(([^;]*);", re.M)
+PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+
+
+def swap_gate(text, names):
+    """Changes the gate that alone drives the D pin of the first flop that has one; returns the text and what changed."""
+    uses = {}
+    drivers = {}
+    statements = {}
+    for match in STATEMENT.finditer(text):
+        statements[match.group(2)] = match
+        for pin, value in PIN.findall(match.group(3)):
+            for net in re.split(r"[{},\s]+", value):
+                if net:
+                    uses[net] = uses.get(net, 0) + 1
+                    if pin == "Y":
+                        drivers[net] = match
+    for name in names:
+        flop = statements.get(name)
+        data = dict(PIN.findall(flop.group(3))).get("D") if flop else None
+        gate = drivers.get(data)
+        if not gate or uses.get(data) != 2:
+            continue
+        cell = gate.group(1)
+        base, _, flavour = cell.partition("_ASAP7_75t_")
+        if base not in SWAPS:
+            continue
+        changed = f"{SWAPS[base]}_ASAP7_75t_{flavour}"
+        text = text[:gate.start(1)] + changed + text[gate.end(1):]
+        return text, f"{gate.group(2)} ({cell} to {changed}) ahead of {name}"
+    raise SystemExit("no flop on the chain has a gate of its own that can be swapped")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--top", required=True, help="top netlist")
@@ -21,6 +58,8 @@ def main():
     parser.add_argument("--copy", type=int, default=2, help="partition copy whose scan_en is delayed")
     parser.add_argument("--chain", type=int, default=5, help="chain whose links are swapped")
     parser.add_argument("--positions", type=int, nargs=2, default=(100, 300), help="flops whose SI links swap")
+    parser.add_argument("--gate-chain", type=int, default=11,
+                        help="chain whose flop gets a gate of another function ahead of D; the last domain to capture")
     parser.add_argument("--chains-per-copy", type=int, default=8)
     parser.add_argument("--first-copy-chain", type=int, default=12)
     parser.add_argument("--out", required=True, help="damaged netlist")
@@ -43,11 +82,14 @@ def main():
 
     # Two SI links of one chain swapped
     names = {}
+    gate_flops = []
     with open(arguments.order) as handle:
         for line in handle:
             chain, position, _, name = line.split(maxsplit=3)
             if int(chain) == arguments.chain and int(position) in arguments.positions:
                 names[int(position)] = name.strip()
+            if int(chain) == arguments.gate_chain and not name.startswith("u_partition"):
+                gate_flops.append(name.strip())
     if len(names) != 2 or any(name.startswith("u_partition") for name in names.values()):
         raise SystemExit(f"chain {arguments.chain} has no top-level flops at positions {arguments.positions}")
     links = {}
@@ -60,6 +102,9 @@ def main():
         body = re.sub(r"\.SI\(\s*[^\s)]+\s*\)", f".SI({links[other]})", text[start:end])
         text = text[:start] + body + text[end:]
 
+    # One gate of another function, which only the golden comparison sees
+    text, gate = swap_gate(text, gate_flops)
+
     with open(arguments.out, "w") as handle:
         handle.write(text)
 
@@ -70,13 +115,14 @@ def main():
     with open(arguments.expected, "w") as handle:
         handle.write(f"required trace chain {arguments.chain}\n")
         handle.write("required trace design\n")
+        handle.write(f"required value chain {arguments.gate_chain}\n")
         for chain in copy_chains:
             handle.write(f"required capture chain {chain}\n")
         for chain in [arguments.chain, *copy_chains]:
             for kind in ("trace", "flush", "capture", "value"):
                 handle.write(f"allowed {kind} chain {chain}\n")
     print(f"{copy} takes scan_en through scan_en_delay; chain {arguments.chain} swaps the links of "
-          f"{names[first]} and {names[second]}")
+          f"{names[first]} and {names[second]}; chain {arguments.gate_chain} has gate {gate}")
     return 0
 
 
