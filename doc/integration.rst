@@ -201,68 +201,132 @@ of the frames in between is not kept. The partition counters (LINES_DROPPED,
 ROWS_SKIPPED, FRAMES_BROKEN, FRAMES_DROPPED) and TILES_DROPPED_N explain a
 broken frame.
 
-Test setup
-----------
+Scan test
+---------
 
-This section is a stub. It gives the scan structure and the rules that the
-block's timing assumes. No test patterns have been generated yet.
+The block has 44 scan chains on ``scan_in[43:0]`` and ``scan_out[43:0]``, and
+each chain is clocked by one clock only.
 
-For shift, ``scan_en`` and ``test_mode`` are high, every clock runs at 10 ns
-and every reset pin is held high. With ``test_mode`` high the raw reset pins
-reach the registers, so a reset pulse would clear the chains. ``scan_in[43:0]``
-and ``scan_out[43:0]`` are the ends of 44 chains, and each chain stays in one
-clock domain.
+=============  ==================================  ======  ===================
+scan ports     clock                               chains  flops a chain
+=============  ==================================  ======  ===================
+0 to 3         ``clk``                             4       8,045 (port 3: 8,043)
+4 to 11        ``pix0_clk`` to ``pix7_clk``, one   8       643
+               each in order
+12 to 43       ``clk``, partition copy k on ports  32      2,353 (every eighth:
+               12 + 8k to 19 + 8k                          2,350)
+=============  ==================================  ======  ===================
 
-===================  ================  =======  ========================
-scan ports           clock             chains   flops a chain
-===================  ================  =======  ========================
-0 to 3               ``clk``           4        8,045, 8,045, 8,045,
-                                                8,043 (spine)
-4 to 11              ``pix0_clk`` to   one a    643
-                     ``pix7_clk``      domain
-12 + 8k to 19 + 8k   ``clk``           8 a      2,353, the last one
-                                       copy     2,350 (partition k)
-===================  ================  =======  ========================
+That is 107,462 flops on ``clk`` and 643 in each pixel domain, 112,606 in all.
+The scan flops have only an inverted output, so every chain inverts at each
+flop. The 34 flops of the reset synchronizers are on no chain.
 
-``clk`` therefore has 36 chains and each pixel clock one. A load takes as many
-shift cycles as the longest chain, 8,045, or 80.5 us at 10 ns. The scan flops
-have only an inverted output, so every chain inverts at each flop. The 34
-flops of the reset synchronizers are on no chain.
+For shift, ``scan_en`` and ``test_mode`` are high, ``rst_n`` and every
+``pixN_rst_n`` are held high, and all nine clocks run together at 100 MHz.
+With ``test_mode`` high the raw reset pins reach the registers, so a reset
+pulse would clear the chains. The longest chain has 8,045 flops, so a load or
+unload takes 8,045 shift cycles (80.5 us).
 
-Capture works one clock domain at a time. In a capture cycle the tester pulses
-exactly one of the nine clocks, and two capture pulses of different domains are
-at least one tester period (10 ns) apart. The block relies on this, because
-hold across the crossings between the pixel clocks and ``clk`` is not timed in
-either mode.
+For capture, ``scan_en`` is low and ``test_mode`` stays high. In each capture
+cycle the tester pulses exactly one of the nine clocks and holds the others
+low, and pulses of different clocks are at least 10 ns apart. The block's
+timing has no hold check on the paths between the pixel domains and the core
+in either mode, and it relies on this. Two clocks pulsed in the same cycle can
+capture wrong values on those paths. The pattern generator must use the same
+order of pulses as the tester, since a flop at a crossing captures what an
+earlier pulse left. No test patterns have been generated.
 
-The scan simulation of the routed netlists shifts every chain and takes one
-capture cycle, in step with an ideal ``scan_en``. It does not compare the
-captured values with the RTL, and it has no timing.
+The scan simulation (``make scan-sim``) shifts two pseudo-random patterns
+through every chain of the routed netlists, pulses ``clk`` first and then
+``pix0_clk`` to ``pix7_clk`` 10 ns apart, and compares every captured bit
+with what the pre-scan netlist captures from the same loaded state. It has no
+delays, so the timing of capture rests on the ``shift`` constraints.
 
 Hand-off views
 --------------
 
-There is no hand-off target yet. Today ``make gds`` and ``make views`` build
-the layout views below into ``build/flow``, the SDC files are the constraints
-in the repository, and flat timing is a check that writes reports. The Makefile
-builds no LEF or Liberty view of the spine.
+``make handoff`` gathers the views of both levels into ``build/handoff/``, one
+folder a level, from the routed build. It reruns no flow stage, and each
+folder has a README that says what each file is.
 
-=============  =========================  ==================  =====================================
-view           levels and corners         built by            notes
-=============  =========================  ==================  =====================================
-GDS            spine and partition        ``make gds``        the spine's holds the partition's
-                                                              four times
-DEF, netlist   spine and partition        ``make gds``        after routing and fill
-SPEF           spine and partition        ``make gds``        one extraction a level, read at both
-                                                              SS and FF
-LEF            partition                  ``make views``      pins as above, ``SYMMETRY X Y``
-Liberty        partition, SS, TT and FF   ``make views``      with the partition's clock insertion
-                                                              at each corner
-SDC            both levels, func and      repository          the partition's holds the budgets
-               shift                                          from the spine's floorplan
-flat timing    both levels together       ``make              func and shift at SS and FF, with
-                                          flat-timing``       extracted parasitics
-=============  =========================  ==================  =====================================
+=============  ==========================================  =====================================
+view           files                                       notes
+=============  ==========================================  =====================================
+GDS            ``twe_top/twe_top.gds``,                    the top's holds the partition four
+               ``twe_partition/twe_partition.gds``         times
+LEF            ``twe_top/twe_top.lef``,                    the top as the hard macro the chip
+               ``twe_partition/twe_partition.lef``         places; the partition with
+                                                           ``SYMMETRY X Y``
+Liberty        ``LEVEL/LEVEL_SS.lib``, ``LEVEL_FF.lib``    one session a corner, from the SDC
+                                                           without the clock port's driving
+                                                           cell
+netlist        ``LEVEL/LEVEL.v``                           after routing and fill
+SPEF           ``LEVEL/LEVEL.spef``                        the one extraction a level, after
+                                                           fill; it serves SS and FF
+SDC            ``LEVEL/LEVEL_func.sdc``,                   as the timer holds them on the
+               ``LEVEL/LEVEL_shift.sdc``                   routed layout
+budgets        ``budgets/u_partitionN.sdc``,               what the spine gives each partition
+               ``budgets/check.txt``                       copy, and the check against the
+                                                           partition's sign-off budgets
+flat timing    ``twe_top/flat_timing/``                    func and shift at SS and FF
+=============  ==========================================  =====================================
+
+The top's timing models leave out the exceptions given with ``-to`` or
+``-through`` (the bounds on the pixel FIFO crossings and the resets), so they
+can be tighter than the layout on those paths.
+
+Partition budgets
+-----------------
+
+``flow/top/budgets.tcl`` reads the routed top at each mode and corner and
+writes, for each partition copy, the delays that the spine puts on its pins,
+counted from the clock edge at the copy's ``clk`` pin, and the spine's clock
+latency to that pin. ``checks/budget_check.py`` moves each delay to the
+reference that the partition was signed off against (the partition's mean
+clock arrival, with its 5% derates) and compares it with the partition's
+budgets: 330 ps each way in ``func``, 2.0 ns in ``shift``, minimum 0. It
+takes no credit for the clock path that the spine and the copy share.
+
+===============  ===========  =================  =================
+instance         orientation  latency at SS (ps)  latency at FF (ps)
+===============  ===========  =================  =================
+``u_partition0``  R0          194.9 to 221.8     135.1 to 153.4
+``u_partition1``  R0          185.1 to 210.9     124.5 to 141.5
+``u_partition2``  MY          195.8 to 222.8     135.9 to 154.2
+``u_partition3``  MY          187.2 to 213.2     126.2 to 143.4
+===============  ===========  =================  =================
+
+The partition's own insertion from its ``clk`` pin is 282.0 ps (mean) to
+329.6 ps (latest) at SS and 170.6 to 202.3 ps at FF.
+
+The budgets do not fit. The check finds 554 pin misses (run O2):
+
+===============  =========  ==========  ==========  =======================================
+instance         group      misses      worst (ps)  worst at
+===============  =========  ==========  ==========  =======================================
+``u_partition0``  ``beat_``  42          -40.4       func SS, output minimum
+``u_partition0``  ``tile_``  11          -26.6       func SS ``tile_mode[2]``, output maximum
+``u_partition1``  ``in1_``   32          -73.8       func SS ``in1_data[61]``, input maximum
+``u_partition1``  ``beat_``  88          -53.2       func, output minimum
+``u_partition1``  ``tile_``  1           -78.1       func SS ``tile_valid``, output maximum
+``u_partition2``  ``beat_``  90          -47.7       func, output minimum
+``u_partition3``  ``in0_``,  38          -49.4       func SS, input maximum
+                  ``in1_``
+``u_partition3``  ``beat_``  86          -57.3       func, output minimum
+every copy       scan pins  up to 34    -635.2      shift SS ``scan_en``, input maximum
+===============  =========  ==========  ==========  =======================================
+
+The chip still meets its timing on these paths: the top's sign-off times the
+partitions through their Liberty views, and the flat timing through their
+netlists and extraction, and both pass. What fails is the contract. The
+partition was signed off to budgets that the routed spine does not keep, so a
+change inside the partition that uses its full budget would break the chip.
+The causes are the spine registers of the north partitions' pixel inputs,
+about 210 ps of wire and buffers away, the ``tile_valid`` path into a spine
+clock gate whose clock arrives early, spine capture registers clocked after
+the partition's reference, which takes away the output hold budget of 0, and
+the scan ports, which the top gives 2.0 ns in ``shift`` so that the path on to
+a partition adds to the partition's own 2.0 ns.
 
 The README's table of targets against measured results states how far the
 design is signed off.

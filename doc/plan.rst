@@ -543,8 +543,7 @@ ports). Clock gates are ICG cells behind a wrapper with their test enable on
 ``scan_en`` and ``test_mode`` are never registered on their way into a
 partition, because a delayed ``scan_en`` would make the partition shift in the
 capture cycle. They are timed as shift-mode paths, and ``scan_en`` gets a
-buffer tree of its own. A scan shift simulation through all chains, with a
-capture cycle, runs at the spine level.
+buffer tree of its own.
 
 Capture works one clock domain at a time. With ``scan_en`` low, the tester
 pulses exactly one of the nine clocks in a capture cycle, and two capture
@@ -554,7 +553,36 @@ pulses, so its hold is met by the procedure and its setup has a whole tester
 period. This is why the constraints keep hold across the crossings false in
 ``shift`` as in ``func``. Pulsing two domains in the same capture cycle is not
 allowed, because those paths have no hold check. Shift itself never crosses a
-domain, since every chain stays in one.
+domain, since every chain stays in one. The pattern generator must model the
+order of the pulses, because a flop at a crossing captures what the earlier
+pulse left.
+
+The scan simulation runs the routed netlists of both levels without delays.
+
+=========  ==================================================================
+check      what must hold
+=========  ==================================================================
+trace      every chain runs from its ``scan_in`` to its ``scan_out`` port in
+           one clock domain, with the length of the stitching report
+shift      two pseudo-random patterns pass every chain with the traced length
+           and parity
+capture    one pulse per domain, ``clk`` first and then ``pix0_clk`` to
+           ``pix7_clk`` 10 ns apart; every chain captures, and the captured
+           bits equal those of a run in which every scan flop sees
+           ``scan_en`` directly
+value      every captured bit equals what the pre-scan netlist captures from
+           the same loaded state with the same pulses
+=========  ==================================================================
+
+The pre-scan netlist is the synthesized netlist of each level, which the
+equivalence check ties to the RTL with ``scan_en`` low. Its flops are mapped
+to the routed ones by name and chained in the same order and with the same
+inversions, so one pattern loads the same state into both. The macros are on
+no chain, so the simulation copies their contents across before capture. On
+R19 every one of the 112,606 chain flops maps, and every captured bit matches
+in four runs at each level (two start states, each with the real and with an
+ideal ``scan_en``). Because the simulation has no delays, the timing of the
+capture cycles rests on the ``shift`` constraints.
 
 Memory models
 -------------
