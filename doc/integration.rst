@@ -287,34 +287,36 @@ clock arrival, with its 5% derates) and compares it with the partition's
 budgets: 330 ps each way in ``func``, 2.0 ns in ``shift``, minimum 0. It
 takes no credit for the clock path that the spine and the copy share.
 
-===============  ===========  =================  =================
-instance         orientation  latency at SS (ps)  latency at FF (ps)
-===============  ===========  =================  =================
-``u_partition0``  R0          194.9 to 221.8     135.1 to 153.4
-``u_partition1``  R0          185.1 to 210.9     124.5 to 141.5
-``u_partition2``  MY          195.8 to 222.8     135.9 to 154.2
-``u_partition3``  MY          187.2 to 213.2     126.2 to 143.4
-===============  ===========  =================  =================
+=================  ===========  ==================  ==================
+instance           orientation  latency at SS (ps)  latency at FF (ps)
+=================  ===========  ==================  ==================
+``u_partition0``   R0           194.9 to 221.8      135.1 to 153.4
+``u_partition1``   R0           185.1 to 210.9      124.5 to 141.5
+``u_partition2``   MY           195.8 to 222.8      135.9 to 154.2
+``u_partition3``   MY           187.2 to 213.2      126.2 to 143.4
+=================  ===========  ==================  ==================
 
 The partition's own insertion from its ``clk`` pin is 282.0 ps (mean) to
 329.6 ps (latest) at SS and 170.6 to 202.3 ps at FF.
 
-The budgets do not fit. The check finds 554 pin misses (run O2):
+The budgets do not fit. The check finds 554 pin misses (run O2), 411 of them
+in ``func`` and 143 on the scan pins in ``shift``:
 
-===============  =========  ==========  ==========  =======================================
-instance         group      misses      worst (ps)  worst at
-===============  =========  ==========  ==========  =======================================
-``u_partition0``  ``beat_``  42          -40.4       func SS, output minimum
-``u_partition0``  ``tile_``  11          -26.6       func SS ``tile_mode[2]``, output maximum
-``u_partition1``  ``in1_``   32          -73.8       func SS ``in1_data[61]``, input maximum
-``u_partition1``  ``beat_``  88          -53.2       func, output minimum
-``u_partition1``  ``tile_``  1           -78.1       func SS ``tile_valid``, output maximum
-``u_partition2``  ``beat_``  90          -47.7       func, output minimum
-``u_partition3``  ``in0_``,  38          -49.4       func SS, input maximum
-                  ``in1_``
-``u_partition3``  ``beat_``  86          -57.3       func, output minimum
-every copy       scan pins  up to 34    -635.2      shift SS ``scan_en``, input maximum
-===============  =========  ==========  ==========  =======================================
+=================  ========================================  ==================================  ====================
+instance           func misses by group                      worst in func (ps)                  worst on scan pins
+=================  ========================================  ==================================  ====================
+``u_partition0``   ``beat_`` 42, ``tile_`` 11, ``reg_`` 2    -40.4, ``beat_data[227]`` hold      34, -477.1
+``u_partition1``   ``beat_`` 88, ``in1_`` 32, ``in0_``       -78.1, ``tile_valid`` setup         36, -631.3
+                   18, ``tile_`` 1
+``u_partition2``   ``beat_`` 90, ``tile_`` 2                 -47.7, ``beat_data[233]`` hold      34, -403.2
+``u_partition3``   ``beat_`` 86, ``in0_`` 19, ``in1_``       -57.3, ``beat_data[233]`` hold      39, -635.2
+                   19, ``tile_`` 1
+=================  ========================================  ==================================  ====================
+
+The ``beat_`` misses are all on the output minimum, the ``in0_`` and ``in1_``
+misses on the input maximum. The worst input is ``u_partition1/in1_data[61]``
+at -73.8 ps at SS, and the worst scan pin is ``scan_en`` of ``u_partition3``
+in ``shift`` at SS.
 
 The chip still meets its timing on these paths: the top's sign-off times the
 partitions through their Liberty views, and the flat timing through their
