@@ -367,3 +367,23 @@ produce the figure.
      - -
      - all four sessions pass; worst paths of each
      - `flat timing of R19 <o1_flat_timing.rst>`_
+   * - S15
+     - partition
+     - whole sign-off of R19 with the outline goal, --record, beside O2
+     - +10.3 (func SS)
+     - 0
+     - +3.9 (shift FF)
+     - -
+     - 0 (drc pass)
+     - SIGNOFF PASS, 28 pass (goals among them)
+     - `sign-off with the outline goal <s15_signoff.rst>`_
+   * - O2
+     - both
+     - own checks and hand-off views of R19
+     - flat +7.6
+     - 0
+     - flat +8.6 (FF)
+     - -
+     - -
+     - own checks pass; hand-off budgets fail (554 misses)
+     - `own checks and hand-off <o2_own_checks.rst>`_
