@@ -12,7 +12,9 @@ testbench run named here passes on the RTL (run B1 in ``runs/``). The scan
 shift simulation (L5, ``make scan-sim``) passes on the netlists of runs R6 and
 E2, and flat timing (B3, ``make flat-timing``) on run R12 meets hold in both
 modes at both corners, the worst +8.6 ps at FF. Later changes to the
-architecture are reviewed in the same way.
+architecture are reviewed in the same way. Cases C1 to C5 came from a reading
+of the signed-off layout, its checks and its records, and their covers name
+runs of the R19 layout.
 
 .. list-table::
    :header-rows: 1
@@ -205,4 +207,49 @@ architecture are reviewed in the same way.
      - Each port writes with one AXI ID, answered in order. A frame's done,
        broken and error status is published in FRAMES_N and PORT_STATUS_N only
        when its last write is answered.
-     - ``+test=frames`` and ``+test=frames``
+     - ``+test=frames``
+   * - C1
+     - Hold on the pixel/core crossings is false in every mode. In ``shift``
+       all nine clocks come from the tester, and if a capture cycle pulsed
+       them together, a pixel-to-core path would capture with no hold check.
+     - high
+     - Capture works one clock domain at a time, with capture pulses of
+       different domains at least 10 ns apart (the plan, section Test; the
+       integration notes, section Scan test). The constraints keep hold on
+       the crossings false in ``shift``, which this procedure makes valid.
+     - ``make scan-sim`` pulses ``clk`` and then each pixel clock in turn, and
+       passes on R19 (run O2)
+   * - C2
+     - The scan simulation checked that every flop captures, but not the
+       captured value.
+     - medium
+     - Every captured bit is compared with the pre-scan netlist, which the
+       equivalence check ties to the RTL, loaded with the same state. The
+       damaged netlist of ``make scan-sim-bad`` fails on the value check.
+     - ``make scan-sim`` and ``make scan-sim-bad`` (run O2): 112,606 flops
+       mapped, no bit differs
+   * - C3
+     - Flat timing ran, but no report excerpt was kept.
+     - low
+     - The worst setup and hold path of each of the four flat sessions is
+       recorded with excerpts.
+     - run O1
+   * - C4
+     - Thin margins: the partition's hold in ``shift`` (+3.9 ps at FF),
+       ``pixN_rst_n`` (+19.3 ps) and the top's setup (+11.0 ps).
+     - medium
+     - Each stays listed in the README and must stay positive in every later
+       run. A margin that goes negative is fixed in the layout, not in the
+       constraints.
+     - S15 (+3.9 ps hold in ``shift``) and S16
+   * - C5
+     - The routed spine does not keep the budgets that the partition was
+       signed off to: 554 pin misses, the worst -73.8 ps on a north
+       partition's pixel input in ``func`` and -635.2 ps on ``scan_en`` in
+       ``shift``.
+     - high
+     - None yet. The chip's timing meets on these paths in sign-off and flat,
+       so the misses are in the contract between the levels. The fix is to
+       sign the partition off against budgets taken from the routed spine, or
+       to move the spine's boundary registers, and it stays open.
+     - ``make handoff-budgets`` fails (run O2)
