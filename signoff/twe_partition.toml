@@ -47,6 +47,15 @@ model = ["rtl/models/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# A reset of the spine reaches the south partitions one cycle after their
+# pixel inputs have gone quiet, so the top-level bench can never meet a
+# partition reset with line counts still in flight at partition 0. This bench
+# drives the partition's own pins to do so.
+[[extra_bench]]
+top = "twe_partition_tb"
+files = ["tb/twe_partition_tb.sv"]
+plusargs = ["+test=counter_reset +seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
