@@ -12,7 +12,7 @@ testbench run named here passes on the RTL (run B1 in ``runs/``). The scan
 shift simulation (L5, ``make scan-sim``) passes on the netlists of runs R6 and
 E2, and flat timing (B3, ``make flat-timing``) on run R12 meets hold in both
 modes at both corners, the worst +8.6 ps at FF. Later changes to the
-architecture are reviewed in the same way. Cases C1 to C5 came from a reading
+architecture are reviewed in the same way. Cases C1 to C6 came from a reading
 of the signed-off layout, its checks and its records, and their covers name
 runs of the R19 layout.
 
@@ -253,3 +253,125 @@ runs of the R19 layout.
        sign the partition off against budgets taken from the routed spine, or
        to move the spine's boundary registers, and it stays open.
      - ``make handoff-budgets`` fails (run O2)
+   * - C6
+     - Five mutants survive the testbench: partition 8, 26 and 92 (S15) and
+       top 2 and 90 (S14).
+     - medium
+     - Partition 8 is killed by a partition-level testbench
+       (``tb/twe_partition_tb.sv``, ``+test=counter_reset``), an extra bench
+       of the partition's sign-off, which does not count at a release. The
+       other four cannot be told from the design by any input that the
+       specification allows, for the reasons in the section below.
+     - a mutants-only run of the partition with the new bench: 29 of 30
+       caught, 8 among them; the top's mutants were not run again
+
+Mutants that no test can kill
+-----------------------------
+
+Four mutants of the last sign-off runs survive every testbench run, and no
+input sequence that the interface specification allows tells them from the
+design. A fifth (partition mutant 8) is killed only by the partition
+testbench, because the spine's reset order hides it from the top. Each case
+below gives the change, what it would take to see it, and why the ports never
+show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - mutant
+     - change
+     - why no input shows it
+   * - partition 8 (``u_registers.counter_add``)
+     - the reset no longer clears ``counter_add[1][0]``, the increment of
+       LINES_DROPPED_1 on its way to the counter, so it keeps its value
+       through the reset and is added after the release
+     - Seen only when a line of port 1 is dropped in the cycle before the
+       partition's reset acts. The core reset clears the ``in_`` pin
+       registers of every port in one cycle. The north partitions (1 and 3)
+       get their ``rst_n`` pin in that same cycle, but the south ones (0 and
+       2) get it one cycle later, through the mid-spine stage, so their last
+       beat has already been counted when the reset arrives. The top-level
+       testbench therefore cannot kill it at ``u_partition0``. The partition
+       testbench (``twe_partition_tb``, ``+test=counter_reset``) drives a reset into a
+       stream of stray lines, as the north partitions see it, and reads
+       LINES_DROPPED_1 as 1 where 0 is due.
+   * - partition 26 (``g_port[0].u_line_writer``)
+     - a FIFO abort no longer takes precedence in the computation of
+       ``frames_dropped_add``, so a frame start in the same cycle as an abort
+       could count in FRAMES_DROPPED
+     - A frame is refused only on a beat with ``line_start``, which needs
+       ``inQ_valid``. The partition boundary never has ``inQ_abort`` and
+       ``inQ_valid`` high in one cycle (interface specification, section
+       Partition boundary). In the spine both come from one register pair
+       that is cleared together, and the FIFO sets ``out_valid`` only while
+       its read side is live and ``out_abort`` only while it is not.
+   * - partition 92 (``u_encoder.g_lane[3].u_lane.word_valid`` stuck at 1)
+     - the lane writes its packing register into the output slot on every
+       cycle, not only when 16 bits are complete
+     - Within a block the slot index only rises, and each slot is last
+       written with its complete word before the block's ``coded_valid``.
+       Any later write, from the next block or from idle shifts, lands on
+       the edge at which the packer captures the block or after it, so the
+       packer still reads the block's own words. Slots at and above the block's width are masked by the
+       packer. The extra writes also open the lane's output clock gate, which
+       changes no value.
+   * - top 2 (``u_partition2`` payload queue, ``g_entry[7].tag[2]`` inverted)
+     - the port bit of tile list entry 7 reads inverted, and the gated flop
+       reloads the inverted value on each edge of its entry clock
+     - The entry clock runs only when the entry is written, at the tile's
+       start and again when the packer closes it. The bit reads inverted
+       after the start and correct again after the close. It is read only
+       when the tile has left the payload queue, which is always after the
+       close, and the entry is not started again before that read, because
+       the tile count keeps at most 16 tiles open. With ``scan_en`` low
+       (functional use) no other edge reaches the entry.
+   * - top 90 (``u_partition2`` payload queue, ``space_next`` bit 2)
+     - in every cycle without a tile start, the free-entry count flips its
+       bit 2
+     - ``room`` needs both at least four free entries and fewer than 16 open
+       tiles. Every open tile holds at most four entries, so fewer than 16
+       open tiles already leave four entries free, and the space term never
+       refuses a start in the design. The mutant can therefore only refuse
+       a start that the design takes, when its wrong count falls to 0 to 3,
+       and the next flip of bit 2 ends the refusal within a few cycles. The
+       only effect is a tile start a few cycles later. With eight lanes a
+       partition drains a tile row pair in 2,048 cycles against 3,300 for
+       the next to fill (the plan, section Lanes and throughput), so a few
+       cycles leave the throughput goal untouched. Only while a
+       memory stall holds the queue full could the delay move the point at
+       which a strip half frees, and with it which arriving line is dropped.
+       The specification leaves that choice to the block's timing, as it does
+       for refused frames, so no test written from it can tell the two.
+
+To back the arguments, mutants 92, 2 and 90 were built by hand into a copy of
+the RTL, each next to an unmutated copy of the state it changes, and mutant 26
+was looked for in the unmutated design. All twelve top-level testbench runs
+were repeated in the simulator for each, and every run printed BENCH PASS. The
+counts agree with the arguments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - where the change acts
+     - difference at what the design reads
+   * - partition 26 (not built)
+     - 24 to 466 abort cycles a run, over all eight line writers
+     - 0 cycles with an abort and a beat together
+   * - partition 92
+     - other words in the lane's output slots in 46 to 17,121 cycles a run
+     - 0 of 26 to 256 blocks a run differ in the slots the packer reads
+   * - top 2
+     - entry 7 reads inverted in 51 to 1,866 cycles a run
+     - 0 of 1 to 32 reads of entry 7 a run differ
+   * - top 90
+     - ``room`` held low in 0 to 684 cycles a run in which the design would
+       have given it
+     - the space term never refused a start in the unmutated count, in any
+       partition, and the workload run keeps 19.35 pixels a cycle and the same
+       cycle count
+
+Mutant 90 also trips the payload queue's own assertion ``space_bounded`` in
+every run, because its count leaves 64 in the first idle cycle. The mutation
+check runs without the design's assertions, so that does not count there.
