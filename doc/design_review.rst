@@ -262,8 +262,8 @@ runs of the R19 layout.
        of the partition's sign-off, which does not count at a release. The
        other four cannot be told from the design by any input that the
        specification allows, for the reasons in the section below.
-     - a mutants-only run of the partition with the new bench: 29 of 30
-       caught, 8 among them; the top's mutants were not run again
+     - run M1: 29 of 30 caught, 8 among them; the top's mutants were not
+       run again
 
 Mutants that no test can kill
 -----------------------------

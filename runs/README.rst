@@ -387,3 +387,13 @@ produce the figure.
      - -
      - own checks pass; hand-off budgets fail (554 misses)
      - `own checks and hand-off <o2_own_checks.rst>`_
+   * - M1
+     - partition
+     - mutants only, with the partition testbench as an extra bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 29 of 30 caught (mutant 8 now caught); 26 and 92 survive
+     - `partition mutants <m1_mutants.rst>`_
