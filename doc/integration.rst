@@ -351,13 +351,10 @@ runs.
 * The partition's hold in ``shift`` is +3.9 ps at FF in S13, inside the 4 to
   6 ps by which flat hold inside a block can read worse. The flat timing of the
   whole chip in ``shift`` finds no hold path under +8.6 ps.
-* Five mutants survive, three in the partition's draw (S13) and two in the
-  top's (S14). None changes anything that the specification lets the top-level
-  testbench see: a counter reset that the spine always meets with a zero
-  increment, an abort that never coincides with a beat, unfinished words that
-  the packer masks, a tag bit that two clocks restore, and a free-entry count
-  that the open-tile limit already covers. A partition-level bench would reach
-  the first.
+* Four mutants survive that no input allowed by the interface specification
+  tells from the design: partition 26 and 92 (S15), top 2 and 90 (S14). The
+  review table gives the argument for each (case C6). Partition mutant 8 is
+  killed by the partition testbench (run M1).
 * Equivalence at the top runs with the control rule off, so glitches and clock
   crossings are not proved there. Scan and ``test_mode`` are held off on both
   levels.
