@@ -91,15 +91,19 @@ def orientations(def_path):
 NUMBER = r"-?\d+(?:\.\d+)?"
 
 
-def read_latency(path):
-    latency = {}
+def data_lines(path):
     try:
         text = Path(path).read_text()
     except OSError as error:
         raise ReadError(f"{path}: {error}")
     for number, line in enumerate(text.splitlines(), 1):
-        if not line.strip() or line.startswith("#"):
-            continue
+        if line.strip() and not line.startswith("#"):
+            yield number, line
+
+
+def read_latency(path):
+    latency = {}
+    for number, line in data_lines(path):
         match = re.fullmatch(rf"latency (\S+) ({NUMBER}) ({NUMBER})"
                              rf" flops ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER})"
                              rf" banks ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER})"
@@ -118,13 +122,7 @@ def read_latency(path):
 
 def read_pins(path):
     rows = []
-    try:
-        text = Path(path).read_text()
-    except OSError as error:
-        raise ReadError(f"{path}: {error}")
-    for number, line in enumerate(text.splitlines(), 1):
-        if not line.strip() or line.startswith("#"):
-            continue
+    for number, line in data_lines(path):
         fields = line.split()
         timed = re.fullmatch(rf"(\S+) (\S+) (input|output) (\S+) ({NUMBER}) ({NUMBER})( case_lifted)?", line)
         if timed:
