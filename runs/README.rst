@@ -397,3 +397,14 @@ produce the figure.
      - -
      - 29 of 30 caught (mutant 8 now caught); 26 and 92 survive
      - `partition mutants <m1_mutants.rst>`_
+   * - S16
+     - top
+     - whole sign-off of R19, --record, patience 5, after S15 passed
+     - +11.0 (func SS)
+     - 0
+     - +9.8 (FF)
+     - -
+     - 0 (drc pass)
+     - every judged item passes; SIGNOFF FAIL only on the five stale pending
+       rows of S14 (sdc, exceptions, constrained, clocks, levels), now removed
+     - `sign-off with the outline goal <s15_signoff.rst>`_

@@ -39,3 +39,49 @@ FF, coverage 96.1% of lines and 92.3% of branches, mutants 93.3% (28 of 30)
 and 95% in control logic (19 of 20), IR drop 0.49% (VSS), no DRC violation.
 The same three mutants survive (8, 26 and 92). The run took 4,988 s, against
 6,742 s for S13 beside the top.
+
+S16, top
+--------
+
+S16 started at 00:22, five minutes after S15 had passed, with nothing else
+heavy on the machine. Every item of every check that it judged passed. The
+run still ended in ``SIGNOFF FAIL``, because the five pending rows of the top
+(``sdc``, ``exceptions``, ``constrained``, ``clocks`` and ``levels``, left
+from S14) now had nothing under them, and the command fails a stale row:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 1898 s
+   PASS  gatesim      24 of 24 items passed, 5117 s
+   PASS  mutants      2 of 2 items passed, 9165 s
+   PASS  drc          3 of 3 items passed, 11325 s
+   FAIL  exceptions   3 of 4 items passed, 11823 s
+           fail pending/*: nothing fails under the pending row twe_top:exceptions: remove the row
+   FAIL  sdc          30 of 31 items passed, 11825 s
+           fail pending/*: nothing fails under the pending row twe_top:sdc: remove the row
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row twe_top:levels: remove the row
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF FAIL twe_top (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+``constrained`` and ``clocks`` failed the same way (19 of 20 and 58 of 59).
+The rows are removed, so ``signoff/pending`` is empty. A whole top run without
+them has not been made, and until it ends in ``SIGNOFF PASS`` the top is not
+signed off. The figures equal S14's: setup +11.0 ps at SS, hold +9.8 ps at FF,
+IR drop 1.61%, coverage 97.6% of lines and 95.9% of branches, mutants with
+survivors 2 and 90. The run wrote 15 figures to ``runs/signoff.csv``; the
+top's power now counts each partition with the 191 mW of its own run (788.6 mW
+against 24.4 mW), because S15's report was there when S16 started.
+
+The constraint audit at func/SS finished in 2 hours 55 minutes (00:53 to
+03:48), under the 300 minutes of patience 5. Its time goes into tracing each of
+the top's 1,408 ports on its own, once before the path exceptions and once
+after. Before them a port took about 1.5 s. After them a pixel input took 6 to
+8 s, because the bounds on the pixel FIFO crossings name every register on
+both sides, and each search then matches its paths against those lists. The
+registers are named rather than the clocks so that the shift-mode port delays
+stay out of the bounds. S14's audit, beside S13 and a flow build, had reached
+1,269 of the 1,408 ports of its second pass when its 180 minutes ran out.
+
+S16 took 11,825 s in all, against 12,929 s for S14. The mutants (9,165 s) and
+the audit set its length.
