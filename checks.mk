@@ -89,15 +89,18 @@ test: ci
 # writes its wall time to $(SIGNOFF_TIMES).
 SIGNOFF_JOBS_PARTITION ?= 6
 SIGNOFF_JOBS_TOP ?= 6
+# A working run records its figures; SIGNOFF_FLAGS=--release makes both runs
+# release runs, which compare the figures with runs/signoff.csv instead.
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_TIMES := $(SIGNOFF_RUNS)/times.txt
 SIGNOFF_HANDOFF ?= handoff
 OWN_CHECKS := flat-timing flat-clock check-final reset-x scan-sim equiv
 
 signoff-partition:
-	signoff run signoff/twe_partition.toml -j $(SIGNOFF_JOBS_PARTITION) --record
+	signoff run signoff/twe_partition.toml -j $(SIGNOFF_JOBS_PARTITION) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/twe_top.toml -j $(SIGNOFF_JOBS_TOP) --record
+	signoff run signoff/twe_top.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS)
 
 signoff-own:
 	@failed=0; \
@@ -120,7 +123,7 @@ endef
 signoff:
 	@mkdir -p $(SIGNOFF_RUNS)
 	@rm -f $(SIGNOFF_TIMES)
-	@echo "started $$(date -u +%FT%TZ) at commit $$(git rev-parse --short HEAD)" > $(SIGNOFF_TIMES)
+	@echo "started $$(date -u +%FT%TZ) at commit $$(git rev-parse --short HEAD), signoff flags $(SIGNOFF_FLAGS)" > $(SIGNOFF_TIMES)
 	@$(call timed_step,partition-build,partition_build.log,$(MAKE) --no-print-directory partition-gds abstract)
 	@status=0; \
 	($(call timed_step,signoff-partition,signoff_partition.log,$(MAKE) --no-print-directory signoff-partition)) & partition=$$!; \
