@@ -43,7 +43,9 @@ def budgets_from_config(path):
                 continue
             low, high = entry[key]
             for mode in entry.get("modes", MODES):
-                windows[mode][direction].append((entry.get("name", "*"), 1000.0 * low, 1000.0 * high))
+                names = entry.get("name", "*")
+                names = [names] if isinstance(names, str) else list(names)
+                windows[mode][direction].append((names, 1000.0 * low, 1000.0 * high))
     for mode in MODES:
         for direction in ("input", "output"):
             if not windows[mode][direction]:
@@ -56,12 +58,15 @@ def budgets_from_config(path):
 
 
 def window(windows, mode, direction, pin):
-    """The tightest window of the entries that match the pin."""
+    """The window that the partition is signed off to at the pin. Its
+    constraints must set a -max of at least each matching entry's second
+    value and a -min of at most each first value, so the pin is proven over
+    the widest of them."""
     low, high = None, None
-    for pattern, entry_low, entry_high in windows[mode][direction]:
-        if fnmatch.fnmatchcase(pin, pattern):
-            low = entry_low if low is None else max(low, entry_low)
-            high = entry_high if high is None else min(high, entry_high)
+    for patterns, entry_low, entry_high in windows[mode][direction]:
+        if any(fnmatch.fnmatchcase(pin, pattern) for pattern in patterns):
+            low = entry_low if low is None else min(low, entry_low)
+            high = entry_high if high is None else max(high, entry_high)
     if low is None:
         raise ReadError(f"no {mode} {direction} budget matches {pin}")
     return low, high
