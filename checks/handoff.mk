@@ -91,7 +91,8 @@ $(TOP_VIEWS)/twe_top_SS.lib: $(TOP_VIEWS)/views.sum
 
 # Effective constraints of each level and mode, as written by the timer
 SDC_INPUTS = $(FLOW)/$(1)/9_final.odb $(FLOW)/$(1)/9_final.spef flow/common/effective_constraints.tcl $(COMMON_TCL) \
-	constraints/$(1).sdc /opt/signoff/sdc.tcl $(if $(filter twe_top,$(1)),$(BLOCK)/twe_partition_SS.lib $(BLOCK)/twe_partition_FF.lib)
+	constraints/$(1).sdc /opt/signoff/sdc.tcl $(if $(filter twe_top,$(1)),$(BLOCK)/twe_partition_SS.lib $(BLOCK)/twe_partition_FF.lib) \
+	$(if $(filter twe_partition,$(1)),constraints/twe_partition_budgets.sdc)
 
 define handoff_sdc_rule
 $(HANDOFF_SUMS)/$(1)_$(2).sdc.sum: handoff-force

@@ -12,11 +12,11 @@ gds = "$part/9_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/twe_partition.sdc"]
+sdc = ["constraints/twe_partition.sdc", "constraints/twe_partition_budgets.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/twe_partition.sdc"]
+sdc = ["constraints/twe_partition.sdc", "constraints/twe_partition_budgets.sdc"]
 
 # Port budgets from the spine floorplan: each crossing is one flop to one flop,
 # split evenly, so the spine side keeps 330 ps for its clock-to-output, port
@@ -32,6 +32,60 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Budgets by pin group, as constraints/twe_partition_budgets.sdc sets them:
+# a split that the routed partition meets and that the top's budget model lays
+# the spine out to
+[[timing.port]]
+name = ["in0_*", "in1_*"]
+modes = ["func"]
+input_ns = [0.0, 0.335]
+
+[[timing.port]]
+name = ["tile_credit", "beat_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [-0.015, 0.330]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.345]
+
+[[timing.port]]
+name = "tile_*"
+modes = ["func"]
+output_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = "beat_*"
+modes = ["func"]
+output_ns = [-0.025, 0.400]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.395]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "beat_*"
+modes = ["shift"]
+output_ns = [-0.025, 2.0]
 
 # the spine's boundary flops drive and load every pin
 [[timing.port]]

@@ -13,6 +13,10 @@ read_spef $build_dir/9_final.spef
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 read_sdc constraints/$level.sdc
+# The partition's sign-off reads its budgets by pin group after its own file.
+if {$level eq "twe_partition"} {
+    read_sdc constraints/twe_partition_budgets.sdc
+}
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 
