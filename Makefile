@@ -14,6 +14,19 @@ TOP_RTL := $(sort $(wildcard rtl/common/*.sv rtl/spine/*.sv rtl/partition/*.sv))
 COMMON_TCL := flow/common/platform.tcl flow/common/views.tcl flow/common/clock_report.tcl \
 	flow/common/stage_report.tcl $(PNR_HOOKS)
 
+# The top's layout reads the partition as its signed-off views (view) or as
+# the budget model written from them (budget), whose boundary arcs say what
+# the partition's budgets promise rather than what its layout does.
+PARTITION_MODEL ?= view
+# The model's clock tree path: as the view gives it (view), or the mean
+# register arrival (mean), which the tree then balances with the spine's flops
+MODEL_CLOCK ?= view
+# A setup repair of the placed tree with the shift constraints, for paths that
+# only shift times (1) or none (0)
+TOP_SHIFT_REPAIR ?= 0
+MODEL := $(PART)/budget_model
+TOP_BLOCK := $(if $(filter budget,$(PARTITION_MODEL)),$(MODEL),$(BLOCK))
+
 # The top reads the partition's views from this stage. 5_place gives views
 # with ideal clocks, for a quick look at the top before the partition is routed.
 ABSTRACT_STAGE ?= 9_final
@@ -75,7 +88,8 @@ endef
 
 # Stage runs: level, build folder, script, log
 define run_layout
-	LEVEL=$(1) BUILD_DIR=$(2) REPORT_DIR=$(REPORTS) BLOCK_DIR=$(if $(filter twe_top,$(1)),$(BLOCK)) \
+	LEVEL=$(1) BUILD_DIR=$(2) REPORT_DIR=$(REPORTS) BLOCK_DIR=$(if $(filter twe_top,$(1)),$(TOP_BLOCK)) \
+		PARTITION_MODEL=$(PARTITION_MODEL) \
 		$(PNR) $(3) > $(4) 2>&1 || (tail -30 $(4); false)
 endef
 
@@ -166,6 +180,25 @@ $(BLOCK)/twe_partition_SS.lib: $(BLOCK)/views.sum
 		$(call run_layout,twe_partition,$(PART),flow/partition/abstract.tcl,$(BLOCK)/$$corner.log) || exit 1; \
 	done
 
+# Budget model of the partition, from its views and its sign-off budgets
+$(foreach corner,SS TT FF,$(REPORTS)/twe_partition_views_$(corner).txt) $(BLOCK)/twe_partition_TT.lib $(BLOCK)/twe_partition_FF.lib $(BLOCK)/twe_partition.lef: $(BLOCK)/twe_partition_SS.lib ;
+$(MODEL)/views.sum: $(BLOCK)/twe_partition_SS.lib $(MODEL)/options $(BLOCK)/twe_partition_TT.lib $(BLOCK)/twe_partition_FF.lib \
+		$(BLOCK)/twe_partition.lef $(foreach corner,SS TT FF,$(REPORTS)/twe_partition_views_$(corner).txt) \
+		flow/top/budget_model.py checks/budget_check.py signoff/twe_partition.toml signoff/twe_partition.limits.toml FORCE
+	$(hash_inputs)
+$(MODEL)/options: FORCE
+	@mkdir -p $(@D)
+	@echo "clock $(MODEL_CLOCK)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(MODEL)/twe_partition_SS.lib: $(MODEL)/views.sum
+	cp $(BLOCK)/twe_partition.lef $(MODEL)/twe_partition.lef
+	for corner in SS TT FF; do \
+		python3 flow/top/budget_model.py --view $(BLOCK)/twe_partition_$$corner.lib \
+			--views-report $(REPORTS)/twe_partition_views_$$corner.txt --config signoff/twe_partition.toml \
+			--clock $(MODEL_CLOCK) --out $(MODEL)/twe_partition_$$corner.lib.part --summary $(MODEL)/summary_$$corner.txt || exit 1; \
+		mv $(MODEL)/twe_partition_$$corner.lib.part $(MODEL)/twe_partition_$$corner.lib; \
+	done
+
 # Top
 $(TOP)/1_synth.sum: $(TOP_RTL) tools/synth.tcl flow/common/platform.tcl constraints/twe_top.sdc FORCE
 	$(hash_inputs)
@@ -175,7 +208,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.sum
 	@mkdir -p $(REPORTS)
 	cp $(TOP)/synth_results.txt $(REPORTS)/twe_top_synth.txt
 
-$(TOP)/2_floorplan.sum: $(TOP)/1_synth.v $(BLOCK)/twe_partition_SS.lib flow/top/floorplan.tcl flow/top/pins.tcl \
+$(TOP)/2_floorplan.sum: $(TOP)/1_synth.v $(TOP_BLOCK)/twe_partition_SS.lib flow/top/floorplan.tcl flow/top/pins.tcl \
 		flow/top/pdn.tcl $(COMMON_TCL) constraints/twe_top.sdc FORCE
 	$(hash_inputs)
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum
@@ -186,7 +219,7 @@ $(TOP)/3_scan.sum: $(TOP)/2_floorplan.odb flow/common/scan_swap.tcl $(COMMON_TCL
 $(TOP)/3_scan.odb: $(TOP)/3_scan.sum
 	$(call run_layout,twe_top,$(TOP),flow/common/scan_swap.tcl,$(TOP)/3_scan.log)
 
-$(TOP)/4_gplace.sum: $(TOP)/3_scan.odb $(BLOCK)/twe_partition_SS.lib flow/common/global_place.tcl flow/common/scan_stitch.tcl \
+$(TOP)/4_gplace.sum: $(TOP)/3_scan.odb $(TOP_BLOCK)/twe_partition_SS.lib flow/common/global_place.tcl flow/common/scan_stitch.tcl \
 		flow/top/settings.tcl $(COMMON_TCL) constraints/twe_top.sdc FORCE
 	$(hash_inputs)
 $(TOP)/4_gplace.odb: $(TOP)/4_gplace.sum
@@ -201,13 +234,15 @@ $(TOP)/5_place.odb: $(TOP)/5_place.sum
 $(REPORTS)/twe_top_place.txt: $(TOP)/5_place.odb flow/common/report.tcl
 	$(call run_layout,twe_top,$(TOP),flow/common/report.tcl,$(TOP)/5_report.log)
 
-$(TOP)/6_cts.sum: $(TOP)/5_place.odb $(BLOCK)/twe_partition_SS.lib flow/top/cts.tcl flow/top/port_registers.tcl flow/top/tree_margins.tcl \
+$(TOP)/6_cts.sum: $(TOP)/5_place.odb $(TOP_BLOCK)/twe_partition_SS.lib flow/top/cts.tcl $(if $(filter 1,$(TOP_SHIFT_REPAIR)),flow/top/shift_repair.tcl) \
+		flow/top/port_registers.tcl flow/top/tree_margins.tcl \
 		flow/common/scan_reorder.tcl \
 		flow/top/settings.tcl \
 		$(COMMON_TCL) constraints/twe_top.sdc FORCE
 	$(hash_inputs)
 $(TOP)/6_cts.odb: $(TOP)/6_cts.sum
 	$(call run_layout,twe_top,$(TOP),flow/top/cts.tcl,$(TOP)/6_cts.log)
+	$(if $(filter 1,$(TOP_SHIFT_REPAIR)),$(call run_layout,twe_top,$(TOP),flow/top/shift_repair.tcl,$(TOP)/6_shift.log))
 
 $(TOP)/7_groute.sum: $(TOP)/6_cts.odb flow/common/global_route.tcl flow/top/tree_margins.tcl flow/top/settings.tcl \
 		$(COMMON_TCL) constraints/twe_top.sdc FORCE

@@ -17,9 +17,16 @@ proc view_insertion {corner} {
     }
     tcl::mathfunc::max {*}[regexp -all -inline {[-0-9.]+} $table]
 }
+# The budget model already counts the partition's clock derates into its
+# arcs, so the margin is left out with it.
 set partition_margin 0.0
 set margins [open $report_dir/twe_top_partition_margin.txt w]
-foreach corner {SS FF} {
+set model_corners {SS FF}
+if {[info exists ::env(PARTITION_MODEL)] && $::env(PARTITION_MODEL) eq "budget"} {
+    set model_corners {}
+    puts $margins "budget model: no margin"
+}
+foreach corner $model_corners {
     set insertion [view_insertion $corner]
     set margin [expr {0.05 * $insertion + 5.0}]
     set partition_margin [expr {max($partition_margin, $margin)}]
