@@ -248,11 +248,18 @@ runs of the R19 layout.
        partition's pixel input in ``func`` and -635.2 ps on ``scan_en`` in
        ``shift``.
      - high
-     - None yet. The chip's timing meets on these paths in sign-off and flat,
-       so the misses are in the contract between the levels. The fix is to
-       sign the partition off against budgets taken from the routed spine, or
-       to move the spine's boundary registers, and it stays open.
-     - ``make handoff-budgets`` fails (run O2)
+     - Partly fixed. The partition's budgets are split by pin group where it
+       has room (``constraints/twe_partition_budgets.sdc``; scan pins 4.0 and
+       3.0 ns in ``shift``), which its routed layout meets (sign-off timing
+       +5.3 ps, run E15 partial; whole run S19). Against the split, R19's
+       spine still misses 248 pins (pixel inputs of the north copies, ``beat_``
+       output hold). A budget model of the partition lets the top's layout
+       work to the split (``PARTITION_MODEL=budget``): in runs E12 and E14 the
+       spine keeps every budget, but those placements lose the spine's own
+       port and reset paths (flat -6.4 ps in func and -82.0 ps in shift in
+       E12). The item stays open.
+     - ``make handoff-budgets`` fails on R19 (248 misses against the split);
+       it passes on E12 and E14 (runs E12 to E15)
    * - C6
      - Five mutants survive the testbench: partition 8, 26 and 92 (S15) and
        top 2 and 90 (S14).

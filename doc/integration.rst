@@ -282,10 +282,10 @@ Partition budgets
 writes, for each partition copy, the delays that the spine puts on its pins,
 counted from the clock edge at the copy's ``clk`` pin, and the spine's clock
 latency to that pin. ``checks/budget_check.py`` moves each delay to the
-reference that the partition was signed off against (the partition's mean
+reference that the partition is signed off against (the partition's mean
 clock arrival, with its 5% derates) and compares it with the partition's
-budgets: 330 ps each way in ``func``, 2.0 ns in ``shift``, minimum 0. It
-takes no credit for the clock path that the spine and the copy share.
+budgets. It takes no credit for the clock path that the spine and the copy
+share.
 
 =================  ===========  ==================  ==================
 instance           orientation  latency at SS (ps)  latency at FF (ps)
@@ -296,39 +296,59 @@ instance           orientation  latency at SS (ps)  latency at FF (ps)
 ``u_partition3``   MY           187.2 to 213.2      126.2 to 143.4
 =================  ===========  ==================  ==================
 
-The partition's own insertion from its ``clk`` pin is 282.0 ps (mean) to
-329.6 ps (latest) at SS and 170.6 to 202.3 ps at FF.
+The latencies are those of R19 (run O2). The partition's own insertion from
+its ``clk`` pin is 282.0 ps (mean) to 329.6 ps (latest) at SS and 170.6 to
+202.3 ps at FF.
 
-The budgets do not fit. The check finds 554 pin misses (run O2), 411 of them
-in ``func`` and 143 on the scan pins in ``shift``:
+The partition's budgets are 330 ps each way in ``func`` and 2.0 ns in
+``shift``, minimum 0, with these groups split otherwise
+(``constraints/twe_partition_budgets.sdc``, the same as the ``[[timing.port]]``
+entries of the partition's sign-off configuration; ps, max and min):
 
-=================  ========================================  ==================================  ====================
-instance           func misses by group                      worst in func (ps)                  worst on scan pins
-=================  ========================================  ==================================  ====================
-``u_partition0``   ``beat_`` 42, ``tile_`` 11, ``reg_`` 2    -40.4, ``beat_data[227]`` hold      34, -477.1
-``u_partition1``   ``beat_`` 88, ``in1_`` 32, ``in0_``       -78.1, ``tile_valid`` setup         36, -631.3
-                   18, ``tile_`` 1
-``u_partition2``   ``beat_`` 90, ``tile_`` 2                 -47.7, ``beat_data[233]`` hold      34, -403.2
-``u_partition3``   ``beat_`` 86, ``in0_`` 19, ``in1_``       -57.3, ``beat_data[233]`` hold      39, -635.2
-                   19, ``tile_`` 1
-=================  ========================================  ==================================  ====================
+==================================  ======  =========  =========
+group                               mode    input      output
+==================================  ======  =========  =========
+``in0_*``, ``in1_*``                func    335, 0     -
+``tile_credit``, ``beat_credit``    func    360, 0     -
+``reg_*``                           func    330, -15   400, 0
+``scan_in*``                        func    345, 0     -
+``tile_*``                          func    -          430, 0
+``beat_*``                          func    -          400, -25
+``scan_out*``                       func    -          395, 0
+``scan_in*``, ``scan_en``           shift   4000, 0    -
+``scan_out*``                       shift   -          3000, 0
+``beat_*``                          shift   -          2000, -25
+==================================  ======  =========  =========
 
-The ``beat_`` misses are all on the output minimum, the ``in0_`` and ``in1_``
-misses on the input maximum. The worst input is ``u_partition1/in1_data[61]``
-at -73.8 ps at SS, and the worst scan pin is ``scan_en`` of ``u_partition3``
-in ``shift`` at SS.
+The scan pins need more than 2.0 ns in ``shift`` because the top gives its
+own scan ports 2.0 ns outside, and the spine's path on to a partition adds to
+that. The partition's routed layout meets the split: its sign-off timing reads
++5.3 ps of setup at SS on a pixel input and +3.9 ps of hold in ``shift`` at
+FF (run E15, partial; the whole run is S19).
 
-The chip still meets its timing on these paths: the top's sign-off times the
-partitions through their Liberty views, and the flat timing through their
-netlists and extraction, and both pass. What fails is the contract. The
-partition was signed off to budgets that the routed spine does not keep, so a
-change inside the partition that uses its full budget would break the chip.
-The causes are the spine registers of the north partitions' pixel inputs,
-about 210 ps of wire and buffers away, the ``tile_valid`` path into a spine
-clock gate whose clock arrives early, spine capture registers clocked after
-the partition's reference, which takes away the output hold budget of 0, and
-the scan ports, which the top gives 2.0 ns in ``shift`` so that the path on to
-a partition adds to the partition's own 2.0 ns.
+The budgets do not fit the routed spine of R19. Against the split, the check
+finds 248 pin misses (the worst -68.8 ps on ``u_partition1/in1_data[61]`` at
+SS): the pixel inputs of the north copies ``u_partition1`` and
+``u_partition3`` on their maximum, and the ``beat_`` outputs of every copy on
+their minimum, in both modes. Against the uniform budgets it found 554 (run
+O2). The chip still meets its timing on these paths: the top's sign-off times
+the partitions through their Liberty views, and the flat timing through their
+netlists and extraction, and both pass. What fails is the contract, so a
+change inside the partition that uses its full budget could break the chip.
+The causes are the spine's pixel stage registers of the north copies, clocked
+about 95 ps after the partition's reference and 322 ps of weak drive and wire
+away from the pins, and the spine's ``beat_`` capture registers, clocked after
+the partition's reference (runs E12 to E15, section Causes in R19).
+
+``make PARTITION_MODEL=budget`` lays the spine out against a budget model of
+the partition, a copy of its views whose boundary arcs say what the budgets
+promise (``flow/top/budget_model.py``). In runs E12 and E14 the spine so laid
+out keeps every budget at both corners in both modes (worst margins +12.1
+and +16.3 ps), but those placements lose the spine's own port and reset
+paths, which R19 closes: E12 misses flat timing by 6.4 ps on AXI write data
+outputs in ``func`` and by 82.0 ps in ``shift`` on a reset crossing that only
+``shift`` times. The layout of record stays R19, and the budgets stay an open
+item.
 
 The README's table of targets against measured results states how far the
 design is signed off.

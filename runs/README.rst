@@ -408,3 +408,55 @@ produce the figure.
      - every judged item passes; SIGNOFF FAIL only on the five stale pending
        rows of S14 (sdc, exceptions, constrained, clocks, levels), now removed
      - `sign-off with the outline goal <s15_signoff.rst>`_
+   * - E12
+     - top
+     - budget model, tree balanced to the partition's mean (4 threads)
+     - +6.2 flow; flat -6.4
+     - -
+     - flat +8.6 (FF)
+     - -
+     - -
+     - budgets kept (worst +12.1); flat shift -82.0 on a shift-only reset
+       crossing
+     - `spine laid out to the budgets <e12_budget_model.rst>`_
+   * - E13
+     - top
+     - E12 with a shift pass inside the tree stage
+     - -814.9 at the tree stage
+     - -
+     - -
+     - -
+     - -
+     - stopped at detailed routing: reading the other mode over the first
+       defined the clocks anew
+     - `spine laid out to the budgets <e12_budget_model.rst>`_
+   * - E14
+     - top
+     - budget model, the view's tree, shift pass in its own session
+     - -51.0 flow
+     - -
+     - +9.7 (FF, flow)
+     - -
+     - -
+     - budgets kept (worst +16.3); pix6_rst_n and AXI address outputs miss
+     - `spine laid out to the budgets <e12_budget_model.rst>`_
+   * - E15
+     - top
+     - as E12 with the shift pass and the committed split
+     - -120.4 at global route
+     - -
+     - -
+     - -
+     - -
+     - stopped at detailed routing, not converging (AXI address outputs)
+     - `spine laid out to the budgets <e12_budget_model.rst>`_
+   * - E16
+     - top
+     - R19 routed; the budget model in the routed repair only (4 threads)
+     - -82.6 against the model
+     - -
+     - -65.0 against the model (SS)
+     - -
+     - -
+     - the repair kept nothing; contract misses unchanged
+     - `spine laid out to the budgets <e12_budget_model.rst>`_
