@@ -259,7 +259,7 @@ runs of the R19 layout.
        port and reset paths (flat -6.4 ps in func and -82.0 ps in shift in
        E12). The item stays open.
      - ``make handoff-budgets`` fails on R19 (248 misses against the split);
-       it passes on E12 and E14 (runs E12 to E15)
+       it passes on E12 and E14 (runs E12 to E16)
    * - C6
      - Five mutants survive the testbench: partition 8, 26 and 92 (S15) and
        top 2 and 90 (S14).

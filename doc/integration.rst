@@ -338,7 +338,7 @@ change inside the partition that uses its full budget could break the chip.
 The causes are the spine's pixel stage registers of the north copies, clocked
 about 95 ps after the partition's reference and 322 ps of weak drive and wire
 away from the pins, and the spine's ``beat_`` capture registers, clocked after
-the partition's reference (runs E12 to E15, section Causes in R19).
+the partition's reference (runs E12 to E16, section Causes in R19).
 
 ``make PARTITION_MODEL=budget`` lays the spine out against a budget model of
 the partition, a copy of its views whose boundary arcs say what the budgets

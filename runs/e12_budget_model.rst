@@ -1,4 +1,4 @@
-E12 to E15: the spine laid out to the partition's budgets
+E12 to E16: the spine laid out to the partition's budgets
 =========================================================
 
 The routed spine of R19 does not keep the budgets that the partition was
@@ -12,7 +12,8 @@ Causes in R19
 
 Read from the top's routed database at SS (``report_checks`` through the
 worst pins) and from the partition's own routed database, with the same views,
-constraints and extraction as the flow, in scratch sessions that are not committed:
+constraints and extraction as the flow, in scratch sessions that are not
+committed:
 
 * ``u_partition1/in1_data[61]``: the spine's pixel stage register
   ``g_port[3].u_pin_word`` is clocked at 562.9 ps, about 95 ps after the
