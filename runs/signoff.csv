@@ -9,7 +9,7 @@ twe_partition,exceptions,1
 twe_partition,hold_slack_ns,0.003879
 twe_partition,period_ns,0.6896
 twe_partition,power_mw,191.045
-twe_partition,setup_slack_ns,0.010295
+twe_partition,setup_slack_ns,0.005295
 twe_partition,synth_cells,57611
 twe_partition,timed_endpoints,100036
 twe_partition,wire_length_um,769154
