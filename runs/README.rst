@@ -460,3 +460,34 @@ produce the figure.
      - -
      - the repair kept nothing; contract misses unchanged
      - `spine laid out to the budgets <e12_budget_model.rst>`_
+   * - S17
+     - partition
+     - release run of R13 from a clean checkout of a151f87 (make signoff)
+     - +10.3 (func SS)
+     - 0
+     - +3.9 (shift FF)
+     - -
+     - 0 (drc pass)
+     - SIGNOFF PASS, 29 checks; figures within 2% of the record
+     - `release runs <s17_release.rst>`_
+   * - S18
+     - top
+     - release run of R19 in the same make signoff, after S17 passed
+     - +11.0 (func SS)
+     - 0
+     - +9.8 (FF)
+     - -
+     - 0 (drc pass)
+     - SIGNOFF PASS, 30 checks, levels and the audit included; make
+       signoff 18,881 s, failing only on the hand-off budget check
+     - `release runs <s17_release.rst>`_
+   * - S19
+     - partition
+     - whole run of R13 at 2a7da91 with the budgets split by group, --record
+     - +5.3 (func SS)
+     - 0
+     - +3.9 (shift FF)
+     - -
+     - 0 (drc pass)
+     - SIGNOFF PASS, 28 checks; mutants 29 of 30 with the partition bench
+     - `release runs <s17_release.rst>`_
