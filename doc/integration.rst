@@ -104,11 +104,13 @@ as dense as the spine's, because at a 5.4 um pitch its drop reached 1.55%.
 =========  =========  ============  ===
 level      allowed    measured      run
 =========  =========  ============  ===
-partition  1%         0.49%         S13
-spine      2%         1.61%         S14
+partition  1%         0.49%         S17
+spine      2%         1.96%         S18
 =========  =========  ============  ===
 
-Together that is 2.10% of the 3%. The macro power that the grid is sized for is
+Together that is 2.45% of the 3%. The spine's 1.96% (VDD, at
+``u_partition3``) is close to its share; S14 read 1.61% on the same grid, and
+S16 and S18 read 1.96%. The macro power that the grid is sized for is
 given in the plan, section Top level.
 
 Partitions in the spine
@@ -364,12 +366,16 @@ runs.
   period from the same reference. That leaves 19.3 ps in the sign-off of R19
   (S14), and the margin depends on the pixel trees staying near their 160 to
   205 ps of insertion.
-* The top's port paths are thin. ``rsp_ready`` and a writer's receive FIFO read
-  +11.0 ps of setup at SS in S14. The routed ECO that closed them moved hold
-  buffers to SLVT and strengthened buffers by rule, so any change of the
-  spine's placement has to run it again.
-* The partition's hold in ``shift`` is +3.9 ps at FF in S13, inside the 4 to
-  6 ps by which flat hold inside a block can read worse. The flat timing of the
+* The top's setup margin is thin: +11.0 ps at SS in S14, S16 and the release
+  run S18, from a writer's receive FIFO into its AXI manager, with
+  ``rsp_ready`` close behind. The routed ECO that closed the port paths moved
+  hold buffers to SLVT and strengthened buffers by rule, so any change of the
+  spine's placement has to run it again; runs E12 to E16 lost them with new
+  placements.
+* The spine's static IR drop, 1.96% (S18), is close to its 2% share.
+* The partition's hold in ``shift`` is +3.9 ps at FF in S13, S17 and S19,
+  inside the 4 to 6 ps by which flat hold inside a block can read worse. With
+  the budgets split by group its setup is +5.3 ps at SS (S19). The flat timing of the
   whole chip in ``shift`` finds no hold path under +8.6 ps.
 * Four mutants survive that no input allowed by the interface specification
   tells from the design: partition 26 and 92 (S15), top 2 and 90 (S14). The
