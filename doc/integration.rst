@@ -109,8 +109,9 @@ spine      2%         1.96%         S18
 =========  =========  ============  ===
 
 Together that is 2.45% of the 3%. The spine's 1.96% (VDD, at
-``u_partition3``) is close to its share; S14 read 1.61% on the same grid, and
-S16 and S18 read 1.96%. The macro power that the grid is sized for is
+``u_partition3``) is close to its share. S14 read 1.61% at the clock root;
+from S16 on, the top's power counts each partition with the 191 mW of its
+own sign-off, and the drop reads 1.96%. The macro power that the grid is sized for is
 given in the plan, section Top level.
 
 Partitions in the spine

@@ -67,11 +67,14 @@ from S14) now had nothing under them, and the command fails a stale row:
 ``constrained`` and ``clocks`` failed the same way (19 of 20 and 58 of 59).
 The rows are removed, so ``signoff/pending`` is empty. A whole top run without
 them has not been made, and until it ends in ``SIGNOFF PASS`` the top is not
-signed off. The figures equal S14's: setup +11.0 ps at SS, hold +9.8 ps at FF,
-IR drop 1.61%, coverage 97.6% of lines and 95.9% of branches, mutants with
-survivors 2 and 90. The run wrote 15 figures to ``runs/signoff.csv``; the
-top's power now counts each partition with the 191 mW of its own run (788.6 mW
-against 24.4 mW), because S15's report was there when S16 started.
+signed off. The timing, coverage and mutant figures equal S14's: setup
++11.0 ps at SS, hold +9.8 ps at FF, coverage 97.6% of lines and 95.9% of
+branches, mutants with survivors 2 and 90. The run wrote 15 figures to
+``runs/signoff.csv``; the top's power now counts each partition with the
+191 mW of its own run (788.6 mW against 24.4 mW), because S15's report was
+there when S16 started, and with that power the IR drop reads 1.96% at
+``u_partition3`` (S14: 1.61% at the clock root). An earlier version of this
+record gave 1.61% for S16; its report reads 1.96%.
 
 The constraint audit at func/SS finished in 2 hours 55 minutes (00:53 to
 03:48), under the 300 minutes of patience 5. Its time goes into tracing each of
