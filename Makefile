@@ -16,8 +16,9 @@ COMMON_TCL := flow/common/platform.tcl flow/common/views.tcl flow/common/clock_r
 
 # The top's layout reads the partition as its signed-off views (view) or as
 # the budget model written from them (budget), whose boundary arcs say what
-# the partition's budgets promise rather than what its layout does.
-PARTITION_MODEL ?= view
+# the partition's budgets promise rather than what its layout does; with
+# routing, the views up to the tree and the model on the routes (below).
+PARTITION_MODEL ?= routing
 # The model's clock tree path: as the view gives it (view), or the mean
 # register arrival (mean), which the tree then balances with the spine's flops
 MODEL_CLOCK ?= view
@@ -26,6 +27,10 @@ MODEL_CLOCK ?= view
 TOP_SHIFT_REPAIR ?= 0
 MODEL := $(PART)/budget_model
 TOP_BLOCK := $(if $(filter budget,$(PARTITION_MODEL)),$(MODEL),$(BLOCK))
+# With routing, the stages on global and detailed routes read the budget model
+# and the rest the views: placement and tree stay as with the views, and the
+# repairs on the routes work to the budgets.
+ROUTE_BLOCK := $(if $(filter budget routing,$(PARTITION_MODEL)),$(MODEL),$(BLOCK))
 
 # The top reads the partition's views from this stage. 5_place gives views
 # with ideal clocks, for a quick look at the top before the partition is routed.
@@ -86,9 +91,10 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Stage runs: level, build folder, script, log
+# Stage runs: level, build folder, script, log, and for the top the folder of
+# the partition's views if not TOP_BLOCK
 define run_layout
-	LEVEL=$(1) BUILD_DIR=$(2) REPORT_DIR=$(REPORTS) BLOCK_DIR=$(if $(filter twe_top,$(1)),$(TOP_BLOCK)) \
+	LEVEL=$(1) BUILD_DIR=$(2) REPORT_DIR=$(REPORTS) BLOCK_DIR=$(if $(filter twe_top,$(1)),$(or $(5),$(TOP_BLOCK))) \
 		PARTITION_MODEL=$(PARTITION_MODEL) \
 		$(PNR) $(3) > $(4) 2>&1 || (tail -30 $(4); false)
 endef
@@ -244,23 +250,24 @@ $(TOP)/6_cts.odb: $(TOP)/6_cts.sum
 	$(call run_layout,twe_top,$(TOP),flow/top/cts.tcl,$(TOP)/6_cts.log)
 	$(if $(filter 1,$(TOP_SHIFT_REPAIR)),$(call run_layout,twe_top,$(TOP),flow/top/shift_repair.tcl,$(TOP)/6_shift.log))
 
-$(TOP)/7_groute.sum: $(TOP)/6_cts.odb flow/common/global_route.tcl flow/top/tree_margins.tcl flow/top/settings.tcl \
+$(TOP)/7_groute.sum: $(TOP)/6_cts.odb flow/common/global_route.tcl flow/top/groute_clock.tcl flow/top/boundary_registers.tcl $(ROUTE_BLOCK)/twe_partition_SS.lib \
+		flow/top/tree_margins.tcl flow/top/settings.tcl constraints/twe_partition_budgets.sdc constraints/twe_partition.sdc \
 		$(COMMON_TCL) constraints/twe_top.sdc FORCE
 	$(hash_inputs)
 $(TOP)/7_groute.odb: $(TOP)/7_groute.sum
-	$(call run_layout,twe_top,$(TOP),flow/common/global_route.tcl,$(TOP)/7_groute.log)
+	$(call run_layout,twe_top,$(TOP),flow/common/global_route.tcl,$(TOP)/7_groute.log,$(ROUTE_BLOCK))
 
-$(TOP)/8_route.sum: $(TOP)/7_groute.odb flow/common/detail_route.tcl flow/top/tree_margins.tcl flow/top/settings.tcl \
+$(TOP)/8_route.sum: $(TOP)/7_groute.odb flow/common/detail_route.tcl flow/top/tree_margins.tcl flow/top/settings.tcl $(ROUTE_BLOCK)/twe_partition_SS.lib \
 		$(COMMON_TCL) constraints/twe_top.sdc FORCE
 	$(hash_inputs)
 $(TOP)/8_route.odb: $(TOP)/8_route.sum
-	$(call run_layout,twe_top,$(TOP),flow/common/detail_route.tcl,$(TOP)/8_route.log)
+	$(call run_layout,twe_top,$(TOP),flow/common/detail_route.tcl,$(TOP)/8_route.log,$(ROUTE_BLOCK))
 
-$(TOP)/8_eco.sum: $(TOP)/8_route.odb flow/common/eco.tcl flow/top/eco_fixes.tcl flow/top/test_trees.tcl flow/top/tree_margins.tcl flow/top/settings.tcl \
+$(TOP)/8_eco.sum: $(TOP)/8_route.odb flow/common/eco.tcl flow/top/eco_fixes.tcl flow/top/test_trees.tcl flow/top/tree_margins.tcl flow/top/settings.tcl $(ROUTE_BLOCK)/twe_partition_SS.lib \
 		$(COMMON_TCL) constraints/twe_top.sdc FORCE
 	$(hash_inputs)
 $(TOP)/8_eco.odb: $(TOP)/8_eco.sum
-	$(call run_layout,twe_top,$(TOP),flow/common/eco.tcl,$(TOP)/8_eco.log)
+	$(call run_layout,twe_top,$(TOP),flow/common/eco.tcl,$(TOP)/8_eco.log,$(ROUTE_BLOCK))
 
 $(TOP)/9_final.sum: $(TOP)/8_eco.odb flow/common/final.tcl flow/top/tree_margins.tcl flow/common/typical_clock.tcl flow/top/settings.tcl \
 		$(COMMON_TCL) constraints/twe_top.sdc FORCE

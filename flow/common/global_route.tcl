@@ -20,6 +20,11 @@ report_stage groute_before_repair {SS FF}
 global_route -start_incremental
 hook before_repair
 repair_design
+# A level's own clock changes on the repaired global routes, where it has any
+if {[file exists $level_dir/groute_clock.tcl]} {
+    source $level_dir/groute_clock.tcl
+    estimate_parasitics -global_routing
+}
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
