@@ -248,18 +248,19 @@ runs of the R19 layout.
        partition's pixel input in ``func`` and -635.2 ps on ``scan_en`` in
        ``shift``.
      - high
-     - Partly fixed. The partition's budgets are split by pin group where it
-       has room (``constraints/twe_partition_budgets.sdc``; scan pins 4.0 and
-       3.0 ns in ``shift``), which its routed layout meets (sign-off timing
-       +5.3 ps, run E15 partial; whole run S19). Against the split, R19's
-       spine still misses 248 pins (pixel inputs of the north copies, ``beat_``
-       output hold). A budget model of the partition lets the top's layout
-       work to the split (``PARTITION_MODEL=budget``): in runs E12 and E14 the
-       spine keeps every budget, but those placements lose the spine's own
-       port and reset paths (flat -6.4 ps in func and -82.0 ps in shift in
-       E12). The item stays open.
-     - ``make handoff-budgets`` fails on R19 (248 misses against the split);
-       it passes on E12 and E14 (runs E12 to E16)
+     - Fixed in R20 (commit 9462bf3). The partition's budgets are split by
+       pin group where it has room (``constraints/twe_partition_budgets.sdc``;
+       scan pins 4.0 and 3.0 ns in ``shift``), which its routed layout meets
+       (sign-off +5.3 ps of setup, S19 and S20). R19's spine still missed 248
+       pins against the split. R20 keeps R19's placement and tree; on the
+       global routes the spine's boundary register groups move up the clock
+       tree by what their budgets need (at most 100 ps), and the stages on
+       the routes repair against the partition's budget model
+       (``flow/top/groute_clock.tcl``, ``PARTITION_MODEL=routing``). Runs E12
+       to E16 and E17 to E22 are the ways that did not serve.
+     - ``make handoff-budgets`` passes on R20, worst margin +23.7 ps (run
+       E23); it fails on R19 (248 misses against the split). Flat timing of
+       R20 meets in both modes at both corners (E23)
    * - C6
      - Five mutants survive the testbench: partition 8, 26 and 92 (S15) and
        top 2 and 90 (S14).

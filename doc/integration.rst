@@ -293,15 +293,15 @@ share.
 =================  ===========  ==================  ==================
 instance           orientation  latency at SS (ps)  latency at FF (ps)
 =================  ===========  ==================  ==================
-``u_partition0``   R0           194.9 to 221.8      135.1 to 153.4
-``u_partition1``   R0           185.1 to 210.9      124.5 to 141.5
-``u_partition2``   MY           195.8 to 222.8      135.9 to 154.2
-``u_partition3``   MY           187.2 to 213.2      126.2 to 143.4
+``u_partition0``   R0           197.4 to 224.8      137.6 to 156.4
+``u_partition1``   R0           187.2 to 213.5      126.6 to 144.0
+``u_partition2``   MY           198.6 to 226.1      138.6 to 157.5
+``u_partition3``   MY           188.9 to 215.4      128.1 to 145.6
 =================  ===========  ==================  ==================
 
-The latencies are those of R19 (run O2). The partition's own insertion from
-its ``clk`` pin is 282.0 ps (mean) to 329.6 ps (latest) at SS and 170.6 to
-202.3 ps at FF.
+The latencies are those of R20 (run E23; R19's were 2 to 3 ps shorter). The
+partition's own insertion from its ``clk`` pin is 282.0 ps (mean) to
+329.6 ps (latest) at SS and 170.6 to 202.3 ps at FF.
 
 The partition's budgets are 330 ps each way in ``func`` and 2.0 ns in
 ``shift``, minimum 0, with these groups split otherwise
@@ -327,31 +327,32 @@ The scan pins need more than 2.0 ns in ``shift`` because the top gives its
 own scan ports 2.0 ns outside, and the spine's path on to a partition adds to
 that. The partition's routed layout meets the split: its sign-off timing reads
 +5.3 ps of setup at SS on a pixel input and +3.9 ps of hold in ``shift`` at
-FF (run E15, partial; the whole run is S19).
+FF (the sign-off's timing checks alone on R13, runs E12 to E16; the whole runs are S19 and S20).
 
-The budgets do not fit the routed spine of R19. Against the split, the check
-finds 248 pin misses (the worst -68.8 ps on ``u_partition1/in1_data[61]`` at
-SS): the pixel inputs of the north copies ``u_partition1`` and
-``u_partition3`` on their maximum, and the ``beat_`` outputs of every copy on
-their minimum, in both modes. Against the uniform budgets it found 554 (run
-O2). The chip still meets its timing on these paths: the top's sign-off times
-the partitions through their Liberty views, and the flat timing through their
-netlists and extraction, and both pass. What fails is the contract, so a
-change inside the partition that uses its full budget could break the chip.
-The causes are the spine's pixel stage registers of the north copies, clocked
-about 95 ps after the partition's reference and 322 ps of weak drive and wire
-away from the pins, and the spine's ``beat_`` capture registers, clocked after
-the partition's reference (runs E12 to E16, section Causes in R19).
+The routed spine of R20 keeps every budget of every copy at SS and FF in
+both modes, in both orientations: the hand-off budget check passes with a
+worst margin of +23.7 ps (``u_partition2/beat_data[147]``, output maximum at
+SS; run E23). R19 did not: against the split it missed 248 pins (worst
+-68.8 ps on ``u_partition1/in1_data[61]``), the pixel inputs of the north
+copies on their maximum and the ``beat_`` outputs of every copy on their
+minimum, because the spine's pixel pin words of the north copies were
+clocked about 95 ps after the partition's reference and 322 ps of weak drive
+and wire away from the pins, and the ``beat_`` capture registers after that
+reference (runs E12 to E16).
 
-``make PARTITION_MODEL=budget`` lays the spine out against a budget model of
-the partition, a copy of its views whose boundary arcs say what the budgets
-promise (``flow/top/budget_model.py``). In runs E12 and E14 the spine so laid
-out keeps every budget at both corners in both modes (worst margins +12.1
-and +16.3 ps), but those placements lose the spine's own port and reset
-paths, which R19 closes: E12 misses flat timing by 6.4 ps on AXI write data
-outputs in ``func`` and by 82.0 ps in ``shift`` on a reset crossing that only
-``shift`` times. The layout of record stays R19, and the budgets stay an open
-item.
+R20 keeps R19's placement and tree. On the global routes each spine register
+group next to the partition pins whose pins miss their window (by the check's
+own reckoning) moves its clock gate up the tree, on a buffer of its own, by
+what it needs and at most 100 ps; the hold of the paths that the moved groups
+launch is mended at once; and the stages on the routes repair against a
+budget model of the partition, a copy of its views whose boundary arcs say
+what the budgets promise (``flow/top/groute_clock.tcl``,
+``flow/top/budget_model.py``, ``PARTITION_MODEL=routing``). The beat captures
+come 48 to 57 ps earlier and the north pixel pin words 37 to 58 ps earlier
+than in R19. The cost is skew on purpose: the chip's skew across levels is
+103.6 ps at SS against the limit of 120 ps (73.8 ps in R19), and hold buffers
+are 5.11% of the top's cell area (3.41%). Runs E17 to E22 are the ways that
+did not serve (runs, E17 to E23).
 
 The README's table of targets against measured results states how far the
 design is signed off.
@@ -365,15 +366,18 @@ runs.
 * ``pixN_rst_n`` keeps the pixel port budget of 445 ps, counted from the mean
   pixel clock arrival, and its crossing into the core domain has one core
   period from the same reference. That leaves 19.3 ps in the sign-off of R19
-  (S14), and the margin depends on the pixel trees staying near their 160 to
-  205 ps of insertion.
+  (S14) and 14.3 ps in the flat timing of R20 (O3), and the margin depends on
+  the pixel trees staying near their 160 to 205 ps of insertion.
 * The top's setup margin is thin: +11.0 ps at SS in S14, S16 and the release
-  run S18, from a writer's receive FIFO into its AXI manager, with
-  ``rsp_ready`` close behind. The routed ECO that closed the port paths moved
+  run S18 (R19), +8.6 ps in the flat timing of R20 (O3), from a writer's
+  receive FIFO into its AXI manager, with ``rsp_ready`` close behind. The routed ECO that closed the port paths moved
   hold buffers to SLVT and strengthened buffers by rule, so any change of the
   spine's placement has to run it again; runs E12 to E16 lost them with new
   placements.
-* The spine's static IR drop, 1.96% (S18), is close to its 2% share.
+* The spine's static IR drop, 1.96% (S18, R19), is close to its 2% share.
+* R20's skew on purpose at the partition pins takes the chip's skew across
+  levels to 103.6 ps at SS against 120 ps (O3; R19 73.8 ps), and the top's
+  hold buffers to 5.11% of its cell area against 7%.
 * The partition's hold in ``shift`` is +3.9 ps at FF in S13, S17 and S19,
   inside the 4 to 6 ps by which flat hold inside a block can read worse. With
   the budgets split by group its setup is +5.3 ps at SS (S19). The flat timing of the

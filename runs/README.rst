@@ -491,3 +491,103 @@ produce the figure.
      - 0 (drc pass)
      - SIGNOFF PASS, 28 checks; mutants 29 of 30 with the partition bench
      - `release runs <s17_release.rst>`_
+   * - S20
+     - partition
+     - whole run of R13 at 54d307f (split budgets), --record, -j 6, beside the rebuild of R19
+     - +5.3 (func SS)
+     - 0
+     - +3.9 (shift FF)
+     - -
+     - 0 (drc pass)
+     - SIGNOFF PASS, 28 checks, 4,130 s; figures equal S19's
+     - `boundary clocks and R20 <e17_boundary_clock.rst>`_
+   * - E17
+     - top
+     - R19's placement; the tree stage aims every boundary register 100 ps early as skew
+     - -56.4 at global route
+     - -
+     - -
+     - -
+     - -
+     - tree no longer evened out on the routes; 582 budget misses (minimum side); stopped
+     - `boundary clocks and R20 <e17_boundary_clock.rst>`_
+   * - E18
+     - top
+     - as E17, each launch register aimed by its path to the pin
+     - -41.9 at global route
+     - -2,009
+     - -
+     - -
+     - -
+     - 38 budget misses at global route; stopped
+     - `boundary clocks and R20 <e17_boundary_clock.rst>`_
+   * - E19
+     - top
+     - R19's tree; boundary clock gates moved up the tree on the global routes, before the repair
+     - -26.5 at global route
+     - -
+     - -
+     - -
+     - -
+     - 13 budget misses at global route; moved pins loaded the nets above; stopped
+     - `boundary clocks and R20 <e17_boundary_clock.rst>`_
+   * - E20
+     - top
+     - E19 with a buffer for each moved pin, after the first design repair
+     - -57.4 at global route
+     - -12,032
+     - -
+     - -
+     - -
+     - the captures' new hold misses made the setup repair take its steps back; stopped
+     - `boundary clocks and R20 <e17_boundary_clock.rst>`_
+   * - E21
+     - top
+     - launch groups moved only; budget model on the routes
+     - -47.1 at global route
+     - -
+     - -
+     - -
+     - -
+     - beat outputs over their maximum, 67 misses at global route; stopped
+     - `boundary clocks and R20 <e17_boundary_clock.rst>`_
+   * - E22
+     - top
+     - E20 with the hold of the moved groups mended at once; views on every stage
+     - +6.3
+     - 0
+     - +9.7 (FF)
+     - 0
+     - -
+     - 62 budget misses (worst -54.9 ps, north pixel input)
+     - `boundary clocks and R20 <e17_boundary_clock.rst>`_
+   * - E23
+     - top
+     - E22 with the budget model on the routes (PARTITION_MODEL=routing)
+     - +8.7, flat +8.6
+     - 0
+     - +10.2 (FF), flat +8.6
+     - 0
+     - 0
+     - budget check PASS, worst +23.7; flat met in both modes; chip skew 103.6 (SS)
+     - `boundary clocks and R20 <e17_boundary_clock.rst>`_
+   * - R20
+     - top
+     - E23's layout, commit 9462bf3 (default flow); GDS and picture in the main checkout
+     - +8.7 (FF +108.8)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 102,843 cells; hold buffers 5.11%
+     - `boundary clocks and R20 <e17_boundary_clock.rst>`_
+   * - O3
+     - both
+     - own checks and hand-off of R20 at 9462bf3, beside S21
+     - flat +8.6
+     - 0
+     - flat +8.6 (FF)
+     - -
+     - -
+     - own checks pass; hand-off budgets PASS (worst +23.7); bad copy fails
+     - `own checks of R20 <o3_r20_checks.rst>`_
