@@ -10,7 +10,10 @@ budget check. It took 619 s and ended with ``own checks: 0 failed`` and
 ``PASS budgets``. ``make handoff-budgets-bad`` then failed a copy with one
 pin's budget exceeded, on that pin (``u_partition2/in0_data[5]``, margin
 -166.5 ps), as it must. The flat figures equal those that E23 read on its
-own build of the same files.
+own build of the same files. ``make flow-gate`` on R20 afterwards passed 32
+of 32 items at each level (unconstrained endpoints, SDC names, macros,
+supply pins, unrouted nets, router violations and slack in both modes at
+both corners), in 86 s.
 
 Flat timing
 -----------
