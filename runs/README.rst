@@ -591,3 +591,13 @@ produce the figure.
      - -
      - own checks pass; hand-off budgets PASS (worst +23.7); bad copy fails
      - `own checks of R20 <o3_r20_checks.rst>`_
+   * - CI1
+     - both
+     - .ci/run at commit 42a5f03 in a fresh worktree with an empty build folder and HOME unset, at low priority beside S21
+     - flow as R20
+     - -
+     - -
+     - -
+     - -
+     - 19 passed, 0 failed, 4,472 s; its build gave R20's DEF and netlists of both levels byte for byte
+     - `own checks of R20 <o3_r20_checks.rst>`_

@@ -138,3 +138,12 @@ instance           orient  margin  where
 The north copies' pixel inputs, which missed by up to 68.8 ps in R19, keep
 25.1 to 32.2 ps; the ``beat_`` outputs' minimum, which missed by up to
 32.3 ps, now reads 45.2 to 53.8 ps against the window's floor of -25 ps.
+
+CI
+--
+
+Run CI1 is ``.ci/run`` at commit 42a5f03 (the code of 9462bf3 and the
+records of R20) in a fresh worktree with an empty build folder and ``HOME``
+unset, at low priority beside S21: it ended with ``19 passed, 0 failed`` in
+4,472 s. Its build of both levels gave the same final DEF and netlists as the
+main checkout's R20, byte for byte.
