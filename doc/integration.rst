@@ -375,6 +375,11 @@ runs.
   spine's placement has to run it again; runs E12 to E16 lost them with new
   placements.
 * The spine's static IR drop, 1.96% (S18, R19), is close to its 2% share.
+* The top's sign-off of R20 (S21) fails ``clocks`` on port-register skew: two
+  scan chain ends at the chip's scan ports lie in beat capture groups that
+  the boundary clock step moved, and come up to 69.9 ps before the clock's
+  mean against 34.48 ps. Every other check of S21 passes. Bounding such
+  groups (run E24) keeps the budgets but misses flat timing by 2.5 ps.
 * R20's skew on purpose at the partition pins takes the chip's skew across
   levels to 103.6 ps at SS against 120 ps (O3; R19 73.8 ps), and the top's
   hold buffers to 5.11% of its cell area against 7%.

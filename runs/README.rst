@@ -500,7 +500,7 @@ produce the figure.
      - -
      - 0 (drc pass)
      - SIGNOFF PASS, 28 checks, 4,130 s; figures equal S19's
-     - `boundary clocks and R20 <e17_boundary_clock.rst>`_
+     - `sign-off of R20 <s20_signoff.rst>`_
    * - E17
      - top
      - R19's placement; the tree stage aims every boundary register 100 ps early as skew
@@ -601,3 +601,23 @@ produce the figure.
      - -
      - 19 passed, 0 failed, 4,472 s; its build gave R20's DEF and netlists of both levels byte for byte
      - `own checks of R20 <o3_r20_checks.rst>`_
+   * - S21
+     - top
+     - whole run of R20 at 9462bf3, --record, -j 6, after S20 passed, beside O3 and CI1
+     - +8.1 (func SS)
+     - 0
+     - +9.9 (FF)
+     - -
+     - 0 (drc pass)
+     - SIGNOFF FAIL: 28 pass, clocks fails on port-register skew (two scan-end beat captures, -69.9 ps at SS); IR 1.96%; 8,611 s
+     - `sign-off of R20 <s20_signoff.rst>`_
+   * - E24
+     - top
+     - R20 with groups that hold a top port register moved at most 25 ps
+     - -0.3 flow; flat -2.5
+     - -2.5 (flat)
+     - +9.6 (FF)
+     - -
+     - -
+     - budget check PASS (worst +5.3); flat func SS misses on axi1_awaddr[31]; not committed
+     - `boundary clocks and R20 <e17_boundary_clock.rst>`_

@@ -154,6 +154,28 @@ SS and +125.5 ps at FF, hold +23.5 ps at SS and +8.6 ps at FF, recovery
 +14.3 ps at SS; shift setup +53.9 ps at SS, hold +8.6 ps at FF. Every session
 has no failing endpoint.
 
+E24: the port registers
+-----------------------
+
+The top's whole sign-off of R20 (S21) failed one check: sign-off holds every
+register on a path of the top's own ports within 34.48 ps of the clock's mean
+arrival, and two registers of the moved beat capture groups are scan chain
+ends at the chip's scan ports (``g_partition[0].u_beat_pin_data.q[30]`` from a
+``scan_in`` port, ``g_partition[3].u_beat_pin_data.q[132]`` to
+``scan_out[3]``), 69.9 ps before the mean at SS. E24 changed only
+``flow/top/groute_clock.tcl``: a group that holds a register on a path of the
+top's ports (``port_registers`` of ``flow/top/port_registers.tcl``) moves at
+most 25 ps. That left the beat group of ``u_partition0`` where the tree put it
+and moved that of ``u_partition3`` by 23.7 ps (estimate); 27 of 68 groups
+moved. Results: hand-off budget check PASS, worst margin +5.3 ps
+(``u_partition1/in1_data[57]``, input maximum at SS); flow at the end -0.3 ps
+of setup at SS on ``axi1_awaddr[31]``, +9.6 ps of hold at FF; flat timing
+func SS -2.5 ps on the same output (one endpoint), every other session met;
+102,528 cells, hold buffers 5.13%. The change was not committed: E24 trades
+the port-skew miss for a flat-timing miss on an AXI address output, and its
+port-register skew was not judged by sign-off. R20 stays the layout of record
+with S21's failure open.
+
 Weaknesses
 ----------
 
@@ -168,3 +190,7 @@ Weaknesses
 * The moves depend on each boundary group having a clock gate of its own;
   a group that shares its gate with other registers moves register by
   register.
+* The step knows the partition pins of each group but not the top's own
+  ports: a group that holds a scan chain's end at a chip scan port moves that
+  port register too, which fails sign-off's port-register skew (S21). E24
+  bounds such groups and then misses flat timing by 2.5 ps.
