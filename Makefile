@@ -142,7 +142,7 @@ $(PART)/5_place.odb: $(PART)/5_place.sum
 $(REPORTS)/twe_partition_place.txt: $(PART)/5_place.odb flow/common/report.tcl
 	$(call run_layout,twe_partition,$(PART),flow/common/report.tcl,$(PART)/5_report.log)
 
-$(PART)/6_cts.sum: $(PART)/5_place.odb flow/partition/cts.tcl flow/common/scan_reorder.tcl flow/partition/settings.tcl \
+$(PART)/6_cts.sum: $(PART)/5_place.odb flow/partition/cts.tcl flow/common/scan_reorder.tcl flow/common/scan_chains.tcl flow/partition/settings.tcl \
 		$(COMMON_TCL) constraints/twe_partition.sdc FORCE
 	$(hash_inputs)
 $(PART)/6_cts.odb: $(PART)/6_cts.sum
@@ -242,7 +242,7 @@ $(REPORTS)/twe_top_place.txt: $(TOP)/5_place.odb flow/common/report.tcl
 
 $(TOP)/6_cts.sum: $(TOP)/5_place.odb $(TOP_BLOCK)/twe_partition_SS.lib flow/top/cts.tcl $(if $(filter 1,$(TOP_SHIFT_REPAIR)),flow/top/shift_repair.tcl) \
 		flow/top/port_registers.tcl flow/top/tree_margins.tcl \
-		flow/common/scan_reorder.tcl \
+		flow/common/scan_reorder.tcl flow/common/scan_chains.tcl \
 		flow/top/settings.tcl \
 		$(COMMON_TCL) constraints/twe_top.sdc FORCE
 	$(hash_inputs)
@@ -263,7 +263,7 @@ $(TOP)/8_route.sum: $(TOP)/7_groute.odb flow/common/detail_route.tcl flow/top/tr
 $(TOP)/8_route.odb: $(TOP)/8_route.sum
 	$(call run_layout,twe_top,$(TOP),flow/common/detail_route.tcl,$(TOP)/8_route.log,$(ROUTE_BLOCK))
 
-$(TOP)/8_eco.sum: $(TOP)/8_route.odb flow/common/eco.tcl flow/top/eco_fixes.tcl flow/top/test_trees.tcl flow/top/tree_margins.tcl flow/top/settings.tcl $(ROUTE_BLOCK)/twe_partition_SS.lib \
+$(TOP)/8_eco.sum: $(TOP)/8_route.odb flow/common/eco.tcl flow/top/eco_fixes.tcl flow/top/test_trees.tcl flow/top/scan_ends.tcl flow/common/scan_chains.tcl flow/top/boundary_registers.tcl flow/top/tree_margins.tcl flow/top/settings.tcl $(ROUTE_BLOCK)/twe_partition_SS.lib \
 		$(COMMON_TCL) constraints/twe_top.sdc FORCE
 	$(hash_inputs)
 $(TOP)/8_eco.odb: $(TOP)/8_eco.sum

@@ -9,52 +9,7 @@
 # flops is left as it is, so that no chain changes its polarity.
 
 set block [ord::get_db_block]
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-# Flop or port before a scan input, through buffers and inverters, with the
-# number of inverters passed
-proc scan_source {net} {
-    set inverters 0
-    for {set depth 0} {$depth < 20} {incr depth} {
-        if {[llength [$net getBTerms]]} {
-            return [list port [[lindex [$net getBTerms] 0] getName] $inverters]
-        }
-        set driver [driver_of $net]
-        if {$driver eq ""} {
-            return {}
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master]} {
-            return [list flop $inst $inverters]
-        }
-        if {![regexp {^(BUF|INV)} $master]} {
-            return {}
-        }
-        if {[string match INV* $master]} {
-            incr inverters
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return {}
-}
-
-proc location {inst} {
-    lassign [$inst getLocation] x y
-    list $x $y
-}
-
-proc distance {from to} {
-    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
-}
+source flow/common/scan_chains.tcl
 
 # Greedy walk through points, from a start point
 proc nearest_order {items start} {
@@ -80,40 +35,10 @@ proc nearest_order {items start} {
     return $order
 }
 
-# Chains as found: next flop after each flop, first flop after each port
-set next_of [dict create]
-set first_of [dict create]
-set odd_chains [dict create]
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm SI] getNet]
-    if {$net eq "NULL"} continue
-    set source [scan_source $net]
-    if {![llength $source]} continue
-    lassign $source kind from inverters
-    if {$kind eq "port"} {
-        dict set first_of $from $inst
-    } else {
-        dict set next_of $from $inst
-    }
-    if {$inverters % 2} {
-        dict set odd_chains $inst 1
-    }
-}
-
 set report [open $report_dir/${level}_scan_reorder.txt w]
 set relinked 0
-dict for {port first} $first_of {
-    set chain [list $first]
-    while {[dict exists $next_of [lindex $chain end]]} {
-        lappend chain [dict get $next_of [lindex $chain end]]
-    }
-    set odd 0
-    foreach flop $chain {
-        if {[dict exists $odd_chains $flop]} {
-            set odd 1
-        }
-    }
+foreach {port chain odd} [scan_chains] {
+    set first [lindex $chain 0]
     if {$odd || [llength $chain] < 4} {
         puts $report [format "%-14s %5d flops, left as stitched" $port [llength $chain]]
         continue

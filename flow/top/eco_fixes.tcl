@@ -1,12 +1,19 @@
 # Spine fixes on the routed layout, ahead of the routed repair
-# The weak buffers that sign-off found on the test trees and north-edge input
-# paths (see test_trees.tcl) are strengthened, the cells legalized, and the
-# nets that changed routed again.
+# Scan chain ends move off the boundary registers (scan_ends.tcl). The weak
+# buffers that sign-off found on the test trees and north-edge input paths
+# (see test_trees.tcl) are strengthened, the cells legalized, and the nets
+# that changed routed again.
 
 source $level_dir/test_trees.tcl
+source $level_dir/boundary_registers.tcl
+source $level_dir/scan_ends.tcl
 
 lassign [split $signal_layers -] bottom_layer top_layer
 global_route -start_incremental
+set report [open $report_dir/${level}_scan_ends.txt w]
+set moved [move_chain_ends [boundary_registers] $report]
+close $report
+puts "scan chain ends moved off boundary registers: $moved"
 set fixed 0
 incr fixed [strengthen "test trees" [weak_buffers {scan_en test_mode} 0]]
 incr fixed [strengthen "north-edge input paths" [weak_buffers [port_names {cmd_* axi*}] 1]]
