@@ -621,3 +621,33 @@ produce the figure.
      - -
      - budget check PASS (worst +5.3); flat func SS misses on axi1_awaddr[31]; not committed
      - `boundary clocks and R20 <e17_boundary_clock.rst>`_
+   * - E25
+     - top
+     - R20 with no scan chain starting or ending on a boundary register, chosen at the tree stage
+     - -93.4 (final); -98.5 at global route
+     - -1,965
+     - +6.3 (FF)
+     - 0
+     - -
+     - the new chain starts changed most links and every later repair; SLVT 8.5%; taken back
+     - `chain ends <r21_chain_ends.rst>`_
+   * - R21
+     - top
+     - R20 with the chain ends moved on the routed layout (commit 77623ec); GDS and picture in the main checkout
+     - +5.8 (FF +108.8)
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 102,694 cells; hold buffers 5.11%; three chain ends moved, 11 nets routed again
+     - `chain ends <r21_chain_ends.rst>`_
+   * - O4
+     - both
+     - own checks and hand-off of R21 (code of 77623ec)
+     - flat +5.8
+     - 0
+     - flat +6.2 (FF)
+     - -
+     - -
+     - own checks pass; hand-off budgets PASS (worst +9.7)
+     - `chain ends <r21_chain_ends.rst>`_
