@@ -241,7 +241,10 @@ runs of the R19 layout.
      - Each stays listed in the README and must stay positive in every later
        run. A margin that goes negative is fixed in the layout, not in the
        constraints.
-     - S15 (+3.9 ps hold in ``shift``) and S16
+     - S15 (+3.9 ps hold in ``shift``) and S16; on R21 all three stay
+       positive: partition hold in ``shift`` +3.9 ps (S22), top setup
+       +2.1 ps at SS and hold +2.3 ps at FF (S23), ``pix6_rst_n`` recovery
+       +14.3 ps in flat timing (O4)
    * - C5
      - The routed spine does not keep the budgets that the partition was
        signed off to: 554 pin misses, the worst -73.8 ps on a north
@@ -259,8 +262,9 @@ runs of the R19 layout.
        (``flow/top/groute_clock.tcl``, ``PARTITION_MODEL=routing``). Runs E12
        to E16 and E17 to E22 are the ways that did not serve.
      - ``make handoff-budgets`` passes on R20, worst margin +23.7 ps (run
-       E23); it fails on R19 (248 misses against the split). Flat timing of
-       R20 meets in both modes at both corners (E23)
+       E23), and on R21, +9.7 ps, in the clean ``make signoff`` at 4fa47f2
+       (S22 and S23); it fails on R19 (248 misses against the split). Flat
+       timing of R20 and R21 meets in both modes at both corners (E23, O4)
    * - C6
      - Five mutants survive the testbench: partition 8, 26 and 92 (S15) and
        top 2 and 90 (S14).
@@ -272,6 +276,20 @@ runs of the R19 layout.
        specification allows, for the reasons in the section below.
      - run M1: 29 of 30 caught, 8 among them; the top's mutants were not
        run again
+   * - C7
+     - The top's sign-off of R20 (S21) failed ``clocks``: two scan chain ends
+       at the chip's scan ports were registers of beat capture groups whose
+       clock the flow moves up the tree, 69.9 ps before the clock's mean at
+       SS against 34.48 ps.
+     - high
+     - Fixed in R21 (commit 77623ec). On the routed layout, ahead of the
+       routed repair, each chain end that is a spine register next to the
+       partition pins changes places in its chain with the nearest flop that
+       is not, and the changed nets are routed again
+       (``flow/top/scan_ends.tcl``). Choosing the ends at the tree stage
+       instead changed every later repair (run E25, -93.4 ps).
+     - S23 (clean ``make signoff`` at 4fa47f2): ``clocks`` passes, 58 of 58
+       items, worst port register 23.5 ps from the mean
 
 Mutants that no test can kill
 -----------------------------

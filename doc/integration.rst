@@ -222,7 +222,10 @@ scan ports     clock                               chains  flops a chain
 
 That is 107,462 flops on ``clk`` and 643 in each pixel domain, 112,606 in all.
 The scan flops have only an inverted output, so every chain inverts at each
-flop. The 34 flops of the reset synchronizers are on no chain.
+flop. The 34 flops of the reset synchronizers are on no chain, and no chain
+starts or ends on a synchronizer's first stage or, at the top's own scan
+ports, on a spine register next to the partition pins, whose clock the
+top's flow moves up the tree on purpose (R21).
 
 For shift, ``scan_en`` and ``test_mode`` are high, ``rst_n`` and every
 ``pixN_rst_n`` are held high, and all nine clocks run together at 100 MHz.
@@ -293,13 +296,14 @@ share.
 =================  ===========  ==================  ==================
 instance           orientation  latency at SS (ps)  latency at FF (ps)
 =================  ===========  ==================  ==================
-``u_partition0``   R0           197.4 to 224.8      137.6 to 156.4
-``u_partition1``   R0           187.2 to 213.5      126.6 to 144.0
-``u_partition2``   MY           198.6 to 226.1      138.6 to 157.5
-``u_partition3``   MY           188.9 to 215.4      128.1 to 145.6
+``u_partition0``   R0           197.4 to 224.8      137.6 to 156.3
+``u_partition1``   R0           187.1 to 213.4      126.6 to 144.0
+``u_partition2``   MY           198.5 to 226.1      138.6 to 157.5
+``u_partition3``   MY           188.8 to 215.3      128.0 to 145.6
 =================  ===========  ==================  ==================
 
-The latencies are those of R20 (run E23; R19's were 2 to 3 ps shorter). The
+The latencies are those of R21 (run O4), within 0.1 ps of R20's (run E23;
+R19's were 2 to 3 ps shorter). The
 partition's own insertion from its ``clk`` pin is 282.0 ps (mean) to
 329.6 ps (latest) at SS and 170.6 to 202.3 ps at FF.
 
@@ -332,7 +336,10 @@ FF (the sign-off's timing checks alone on R13, runs E12 to E16; the whole runs a
 The routed spine of R20 keeps every budget of every copy at SS and FF in
 both modes, in both orientations: the hand-off budget check passes with a
 worst margin of +23.7 ps (``u_partition2/beat_data[147]``, output maximum at
-SS; run E23). R19 did not: against the split it missed 248 pins (worst
+SS; run E23). R21, which is R20 with three scan chain ends moved on the
+routed layout, keeps them too, with a worst margin of +9.7 ps
+(``u_partition1/in1_data[57]``, input maximum at SS; run O4 and the clean
+``make signoff`` at commit 4fa47f2). R19 did not: against the split it missed 248 pins (worst
 -68.8 ps on ``u_partition1/in1_data[61]``), the pixel inputs of the north
 copies on their maximum and the ``beat_`` outputs of every copy on their
 minimum, because the spine's pixel pin words of the north copies were
@@ -370,19 +377,23 @@ runs.
   the pixel trees staying near their 160 to 205 ps of insertion.
 * The top's setup margin is thin: +11.0 ps at SS in S14, S16 and the release
   run S18 (R19), +8.6 ps in the flat timing of R20 (O3), from a writer's
-  receive FIFO into its AXI manager, with ``rsp_ready`` close behind. The routed ECO that closed the port paths moved
+  receive FIFO into its AXI manager, with ``rsp_ready`` close behind, and
+  +5.8 ps in the flat timing of R21 (O4), inside writer 0's AXI manager on a
+  path whose capture register is clocked 92 ps before its launch register. The routed ECO that closed the port paths moved
   hold buffers to SLVT and strengthened buffers by rule, so any change of the
   spine's placement has to run it again; runs E12 to E16 lost them with new
   placements.
 * The spine's static IR drop, 1.96% (S18, R19), is close to its 2% share.
-* The top's sign-off of R20 (S21) fails ``clocks`` on port-register skew: two
-  scan chain ends at the chip's scan ports lie in beat capture groups that
-  the boundary clock step moved, and come up to 69.9 ps before the clock's
-  mean against 34.48 ps. Every other check of S21 passes. Bounding such
-  groups (run E24) keeps the budgets but misses flat timing by 2.5 ps.
-* R20's skew on purpose at the partition pins takes the chip's skew across
-  levels to 103.6 ps at SS against 120 ps (O3; R19 73.8 ps), and the top's
-  hold buffers to 5.11% of its cell area against 7%.
+* The top's sign-off of R20 (S21) failed ``clocks`` on two scan chain ends
+  inside moved beat capture groups. R21 moves the chain ends on the routed
+  layout (commit 77623ec), and the clean ``make signoff`` of R21 at commit
+  4fa47f2 passes at both levels (S22, S23). Its top margins are thin: setup
+  +2.1 ps at SS on a clock gate's enable in writer 0, hold +2.3 ps at FF on
+  the new scan input link of chain 1 (flat timing +5.8 and +6.2 ps, O4).
+* R20's skew on purpose at the partition pins, which R21 keeps, takes the
+  chip's skew across levels to 103.6 ps at SS against 120 ps (O3; 103.7 ps
+  in R21, O4; R19 73.8 ps), and the top's hold buffers to 5.11% of its cell
+  area against 7%.
 * The partition's hold in ``shift`` is +3.9 ps at FF in S13, S17 and S19,
   inside the 4 to 6 ps by which flat hold inside a block can read worse. With
   the budgets split by group its setup is +5.3 ps at SS (S19). The flat timing of the

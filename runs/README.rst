@@ -651,3 +651,23 @@ produce the figure.
      - -
      - own checks pass; hand-off budgets PASS (worst +9.7)
      - `chain ends <r21_chain_ends.rst>`_
+   * - S22
+     - partition
+     - whole run at 4fa47f2 inside one clean ``make signoff`` (empty build), --record, -j 6, beside the top's flow
+     - +5.3 (func SS)
+     - 0
+     - +3.9 (shift FF)
+     - -
+     - 0 (drc pass)
+     - SIGNOFF PASS, 28 checks, outline goal included; 3,261 s
+     - `clean make signoff of R21 <s22_signoff.rst>`_
+   * - S23
+     - top
+     - whole run of R21 at 4fa47f2 in the same ``make signoff``, after S22, own checks and hand-off beside it
+     - +2.1 (func SS)
+     - 0
+     - +2.3 (FF)
+     - -
+     - 0 (drc pass)
+     - SIGNOFF PASS, 29 checks, clocks and levels included; port skew 23.5 ps; IR 1.96%; 7,287 s; whole make signoff 10,824 s
+     - `clean make signoff of R21 <s22_signoff.rst>`_
