@@ -671,3 +671,13 @@ produce the figure.
      - 0 (drc pass)
      - SIGNOFF PASS, 29 checks, clocks and levels included; port skew 23.5 ps; IR 1.96%; 7,287 s; whole make signoff 10,824 s
      - `clean make signoff of R21 <s22_signoff.rst>`_
+   * - CI2
+     - both
+     - .ci/run at commit eb71120 in a fresh worktree with an empty build folder and HOME unset, alone on the machine
+     - flow as R21
+     - -
+     - -
+     - -
+     - -
+     - 19 passed, 0 failed, 3,670 s; flow gate 32 of 32 at each level; its build gave R21's DEF and netlists of both levels byte for byte
+     - `clean make signoff of R21 <s22_signoff.rst>`_

@@ -187,7 +187,13 @@ Weaknesses of R21
 * Top setup is thinner than R20's: +5.8 ps flat (R20 +8.6 ps), on a path
   whose capture register is clocked 92 ps before its launch register and
   which carries two hold delay cells.
-* Hold at FF is +6.2 ps flat, on the new scan input link of chain 1.
+* Hold at FF is +6.2 ps flat (+2.3 ps in sign-off, S23), on the new scan
+  input link of chain 1. The replacement end is chosen by distance alone,
+  not by its clock arrival: ``u_writer0.u_manager.address_q[23]`` is clocked
+  347.7 ps at FF against the input's reference of 301.1 ps (flat), so the
+  scan input needs hold delay that the routed repair gave it only to the
+  flow's margin. Choosing the end among flops near the clock's mean would
+  leave more.
 * The budget margin of ``u_partition1/in1_data[57]`` fell from +25.1 ps to
   +9.7 ps; nothing in the chain-end step touches that path, so the routed
   repair's different course is the likely cause (not traced).

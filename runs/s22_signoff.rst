@@ -128,3 +128,13 @@ It is a working run (``--record``), not a release run: ``signoff run
 --release`` of both levels, which compares the figures with
 ``runs/signoff.csv``, has not been run on R21. Release 1.0 stays commit
 a151f87 (R19).
+
+CI2
+---
+
+``.ci/run`` at commit eb71120 (the code of 4fa47f2 and the records of S22
+and S23) in a fresh worktree with an empty build folder and ``HOME`` unset,
+alone on the machine: ``19 passed, 0 failed`` in 3,670 s, the flow gate
+passing 32 of 32 items at each level. Its build of both levels gave the same
+final DEF and netlists as R21 and as the ``make signoff`` run above, byte for
+byte.
