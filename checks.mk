@@ -3,10 +3,10 @@
 include checks/layout.mk checks/reset.mk checks/scan.mk checks/gate.mk checks/flat.mk
 
 SIGNOFF_RUNS := build/signoff
-CI_STEPS := model-test bench-top mutants-partition mutants-top early-partition early-top ci-floorplan check-floorplan-bad \
+CI_STEPS := model-test bench-top bench-fifo mutants-partition mutants-top early-partition early-top ci-floorplan check-floorplan-bad \
 	flow-final flow-gate flow-gate-bad equiv equiv-bad check-final check-final-bad reset-x reset-x-bad scan-sim scan-sim-bad
 
-.PHONY: test ci ci-floorplan mutants-partition mutants-top model-test cases-check bench-top early-partition early-top flow-final signoff-partition signoff-top signoff-own signoff
+.PHONY: test ci ci-floorplan mutants-partition mutants-top model-test cases-check bench-top bench-fifo early-partition early-top flow-final signoff-partition signoff-top signoff-own signoff
 
 # Floorplan and scan check of the placed levels
 # It reads the placed DEFs as they stand, so it runs after make place.
@@ -49,6 +49,23 @@ model-test:
 # Testbench and coverage on the RTL, as sign-off runs them
 bench-top:
 	signoff run signoff/twe_top.toml --only lock,design,bench,coverage --out $(SIGNOFF_RUNS)/ci_bench
+
+# Pixel FIFO alone in four states, its write-side reset released late
+BENCH_FIFO := build/bench_fifo
+BENCH_FIFO_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_FIFO_FILES := tb/twe_pixel_fifo_tb.sv rtl/common/twe_reset_sync.sv rtl/common/twe_sync.sv \
+	rtl/common/twe_clock_gate.sv rtl/spine/twe_pixel_fifo.sv $(BENCH_FIFO_CELLS)
+
+bench-fifo:
+	@mkdir -p $(BENCH_FIFO)
+	@printf '%s\n' $(BENCH_FIFO_FILES) > $(BENCH_FIFO)/files.f
+	@status=0; \
+	timeout 300 $(call sim_run_bench,twe_pixel_fifo_tb,tb,$(BENCH_FIFO)/files.f) > $(BENCH_FIFO)/run.log 2>&1 || status=1; \
+	grep -qx 'BENCH PASS' $(BENCH_FIFO)/run.log || status=1; \
+	grep -q 'BENCH FAIL' $(BENCH_FIFO)/run.log && status=1; \
+	if [ $$status -eq 0 ]; then echo "bench-fifo: PASS, $$(grep -h '^[0-9]* resets' $(BENCH_FIFO)/run.log)"; \
+	else echo "bench-fifo: FAIL, $$(grep -h -m1 '^ERROR' $(BENCH_FIFO)/run.log || tail -1 $(BENCH_FIFO)/run.log)"; fi; \
+	exit $$status
 
 # Both levels through detailed routing, fill and extraction, with the views
 flow-final: final views

@@ -181,11 +181,21 @@ header         data           register
 0x4400_000E    0x0000_0009    COMMIT
 =============  =============  ==========================
 
-A frame takes a copy of its context at its frame start and keeps it until it
-ends. To change buffers from one frame to the next, software commits the next
-set after the current frame has started, and the next frame then takes it. A
-context left at its reset values has sizes of zero, so a frame on it writes
-nothing and is reported broken.
+A frame takes a copy of its context when its frame start reaches the address
+unit, and keeps it until it ends. That can be a whole tile row of encoding, or
+a whole memory stall, after the partition has opened the frame, so PORT_STATE_q
+does not tell when the copy is taken. COMMIT_PENDING (spine address 0x0F) does:
+bit n is 1 while context n holds a committed set that no frame has taken. To
+change buffers from one frame to the next on context n, software commits a set
+for every frame, the same one again if nothing changes. Once the current frame
+shows open in PORT_STATE_q, software waits until bit n reads 0, which then
+means that this frame has taken its set, and commits the set for the next
+frame. For context 9 the read packet for COMMIT_PENDING is the word
+``0x0400_000F``, and the next set may be written once bit 9 of the data word
+is 0. A frame that opens with no set pending takes whatever set is committed
+before its frame start reaches the address unit, and nothing shows when that
+happens. A context left at its reset values has sizes of zero, so a frame on it
+writes nothing and is reported broken.
 
 Completion
 ----------

@@ -23,13 +23,15 @@ Clocks and resets
      - ``rst_n``
      - core clock: partitions, address units, AXI, commands
    * - ``pix0_clk`` .. ``pix7_clk``
-     - 1,111 ps (900 MHz)
+     - 1,111 to 10,000 ps (900 to 100 MHz)
      - ``pix0_rst_n`` .. ``pix7_rst_n``
      - one per pixel port, asynchronous to each other and to ``clk``
 
 Every reset is active low, asserted asynchronously and released through a
 two-flop synchronizer inside the block. With ``test_mode`` high the raw pin is
-used in place of the synchronized reset.
+used in place of the synchronized reset. Each pixel clock may have any period in
+its range, and sign-off times the ports at 1,111 ps. ``pixN_clk`` may stop while
+port N has no line open and both its resets are high.
 
 .. list-table:: Reset lengths and effects
    :header-rows: 1
@@ -53,9 +55,9 @@ A pixel FIFO is reset as a whole. It is held in reset while either
 ``pixN_rst_n`` or ``rst_n`` is low, and the write side accepts beats again only
 after the read side has left reset too. A beat that arrives while the port is in
 reset is discarded and not counted. A beat in the window between the release
-and the port being ready again may be taken or discarded; the outcome is free,
-because such a beat belongs to a line that started before the port was ready,
-and that line is dropped in either case. The partition
+and the port being ready again may be taken or discarded, so a line that starts
+in the window may be lost whole, and with ``frame_start`` its frame. The port
+becomes ready whichever of its two sides leaves reset first. The partition
 is told of every FIFO reset (``inQ_abort``), closes the port's open frame as
 broken and ignores the port's lines until the next frame start.
 
@@ -448,6 +450,11 @@ context, and only COMMIT makes them active.
      - WO
      - writing ``n`` in bits 4 .. 0 copies the six stage fields into context n
        as one set; bits 31 .. 5 are ignored; reads return 0
+   * - 0x0F
+     - COMMIT_PENDING
+     - RO
+     - bit n is 1 from a COMMIT to context n until a frame start on context n
+       takes that set
    * - 0x10 + 4N
      - FRAMES_N
      - RO
@@ -475,12 +482,22 @@ Counters stop at 0xFFFF_FFFF, FRAMES_N aside, and are cleared only by
 returns status 1.
 
 Order at one register or context: a register read that meets a counter's update
-returns the value from before or after it. A COMMIT to context n and a frame
-start on the same context are ordered by the cycle in which the frame start
-reaches the address unit, which is not visible at the ports, so the frame takes
-either set. Software commits the next frame's set while the current frame of that
-context is open, after its frame start, and the next frame then takes it. A
-half-written stage set is never seen by a frame.
+returns the value from before or after it. A frame takes the set of its context
+when its frame start reaches the address unit, which can be a whole tile row of
+encoding, or a whole memory stall, after PORT_STATE_q shows the frame open. A
+frame start takes the context's set whether or not it is pending. A COMMIT to
+context n in the same cycle comes after the frame start: the frame takes the set
+from before, and bit n of COMMIT_PENDING stays 1. A read of COMMIT_PENDING that
+follows the status word of a COMMIT shows that COMMIT. A COMMIT while bit n is 1
+replaces the pending set. A half-written stage set is never seen by a frame.
+
+To give each frame of context n its own buffers, software commits one set for
+every frame, the same set again if nothing changes. Once a frame has started
+(PORT_STATE_q shows it open), software waits until bit n reads 0, which then
+means that this frame has taken the set committed for it, and only then writes
+the six stage registers and COMMIT for the next frame. A context that is left
+without a pending set while a frame opens gives no such sign: that frame takes
+whatever set is committed before its frame start reaches the address unit.
 
 Partition registers (units 0 to 3)
 ----------------------------------

@@ -108,7 +108,8 @@ clock                          period in ``func``    domain
 ``pix0_clk`` to ``pix7_clk``   1,111 ps (900 MHz)    write side of pixel FIFO N
 =============================  ====================  ==========================
 
-The pixel clocks are asynchronous to each other and to ``clk``. In the ``func``
+The pixel clocks are asynchronous to each other and to ``clk``, and each may
+run slower, down to 100 MHz; the constraints time the fastest. In the ``func``
 mode the clocks run as above with ``scan_en`` and ``test_mode`` low. In the
 ``shift`` mode all clocks run at 10 ns (100 MHz) with both high. Both modes
 are timed at SS (0.63 V, 100 C) and FF, with 20 ps of setup and 8 ps of hold
@@ -376,7 +377,10 @@ section Address contexts and limits.
 The six stage registers of a context become active as one set with a COMMIT
 write, and a frame uses only the copy that it took at frame start. A frame
 therefore never sees bases from two sets, nor a 40-bit address of which only
-one half was written.
+one half was written. The frame start reaches the address unit only after the
+tiles ahead of it have left the lanes, so the address unit keeps a pending bit
+for each context, set by a COMMIT and cleared when a frame takes the set, and
+software reads the bits (COMMIT_PENDING) before it commits the next set.
 
 A core reset empties the AXI managers, including their count of outstanding
 writes. The memory side of both AXI ports must therefore be reset with

@@ -25,6 +25,7 @@ module twe_tb;
     logic rst_n = 1'b0;
     logic pix_clk [8];
     logic pix_rst_n [8];
+    real pixel_period [8] = '{default: PIXEL_PERIOD};
     longint cycle = 0;
 
     // Pixel sources
@@ -172,6 +173,8 @@ module twe_tb;
     int payload_writes [8];
     int missing_entries [8];
     int writes_to_set [bit [39:0]];
+    int header_writes_to_set [bit [39:0]];
+    int payload_writes_to_set [bit [39:0]];
     bit [39:0] last_header [bit [39:0]];
     bit [39:0] last_payload [bit [39:0]];
     longint first_header_cycle = -1;
@@ -316,7 +319,7 @@ module twe_tb;
         function bit spine_mapped(bit [7:0] address);
             if (address <= 8'h02)
                 return 1'b1;
-            if (address >= 8'h08 && address <= 8'h0E)
+            if (address >= 8'h08 && address <= 8'h0F)
                 return 1'b1;
             if (address >= 8'h10 && address <= 8'h2F)
                 return address[1:0] != 2'd3;
@@ -559,6 +562,8 @@ module twe_tb;
                     found = 1'b1;
                     header_writes[port]++;
                     writes_to_set[set.header_base] = writes_to_set.exists(set.header_base) ? writes_to_set[set.header_base] + 1 : 1;
+                    header_writes_to_set[set.header_base] = header_writes_to_set.exists(set.header_base) ?
+                                                            header_writes_to_set[set.header_base] + 1 : 1;
                     if (last_header.exists(set.header_base) && write.address <= last_header[set.header_base] &&
                         write.address != set.header_base)
                         fail($sformatf("port %0d header write at %h after one at %h", port, write.address, last_header[set.header_base]));
@@ -587,6 +592,8 @@ module twe_tb;
                     found = 1'b1;
                     payload_writes[port]++;
                     writes_to_set[set.header_base] = writes_to_set.exists(set.header_base) ? writes_to_set[set.header_base] + 1 : 1;
+                    payload_writes_to_set[set.header_base] = payload_writes_to_set.exists(set.header_base) ?
+                                                             payload_writes_to_set[set.header_base] + 1 : 1;
                     if (last_payload.exists(set.header_base) && write.address <= last_payload[set.header_base] &&
                         write.address != set.payload_base)
                         fail($sformatf("port %0d payload write at %h after one at %h", port, write.address, last_payload[set.header_base]));
@@ -1360,6 +1367,200 @@ module twe_tb;
             end
         endtask
 
+        function int header_writes_seen(context_set_t set);
+            return header_writes_to_set.exists(set.header_base) ? header_writes_to_set[set.header_base] : 0;
+        endfunction
+
+        function int payload_writes_seen(context_set_t set);
+            return payload_writes_to_set.exists(set.header_base) ? payload_writes_to_set[set.header_base] : 0;
+        endfunction
+
+        // The header and payload writes that landed in a set's buffers, against
+        // those of the one frame that should have used it (none for null)
+        function void check_set_writes(string what, context_set_t set, frame_result frame);
+            frame_outcome outcome;
+            memory_image scratch;
+            int headers;
+            int payloads;
+            headers = 0;
+            payloads = 0;
+            if (frame != null) begin
+                scratch = new();
+                outcome = expect_frame(frame, set, scratch);
+                headers = outcome.header_writes;
+                payloads = outcome.payload_writes;
+            end
+            if (header_writes_seen(set) != headers || payload_writes_seen(set) != payloads)
+                fail($sformatf("%s: %0d header and %0d payload writes into the set with headers at %h and payload at %h, expected %0d and %0d",
+                               what, header_writes_seen(set), payload_writes_seen(set), set.header_base, set.payload_base,
+                               headers, payloads));
+        endfunction
+
+        task wait_port_open(int port, int vc, int timeout);
+            bit [31:0] value;
+            longint start;
+            start = cycle;
+            forever begin
+                read_register(3'(port / 2), 8'(8'h10 + port % 2), value);
+                if (value[0] && int'(value[2:1]) == vc)
+                    return;
+                if (cycle - start > longint'(timeout)) begin
+                    fail($sformatf("PORT_STATE of port %0d is %h, not open on channel %0d, after %0d cycles", port, value, vc, timeout));
+                    return;
+                end
+                cycles(10);
+            end
+        endtask
+
+        // Software's wait before it commits the next set of a context
+        task wait_commit_taken(int context_number, int timeout, output int high_reads);
+            bit [31:0] value;
+            longint start;
+            start = cycle;
+            high_reads = 0;
+            forever begin
+                read_register(3'd4, 8'h0F, value);
+                if (!value[context_number])
+                    return;
+                high_reads++;
+                if (cycle - start > longint'(timeout)) begin
+                    fail($sformatf("bit %0d of COMMIT_PENDING still 1 after %0d cycles", context_number, timeout));
+                    return;
+                end
+                cycles(10);
+            end
+        endtask
+
+        // A frame takes its set only when its frame start reaches the address
+        // unit. Software commits the next set once COMMIT_PENDING shows the
+        // set before it taken, and the frames that were open keep theirs.
+        task test_commit_order();
+            context_set_t set_a;
+            context_set_t set_a2;
+            context_set_t set_b;
+            frame_result first;
+            frame_result second;
+            frame_result further;
+            bit [31:0] value;
+            bit [31:0] frames;
+            bit [31:0] earlier_frames;
+            int high_reads;
+
+            // Port 5, channels 1 and 2, behind a tile row of each port of partition 2
+            phase = "commit order";
+            memory_setup(100, 1, 30);
+            set_a = buffer_set(21, 5);
+            set_a2 = buffer_set(22, 5);
+            set_b = buffer_set(22, 6);
+            program_context(21, set_a);
+            program_context(22, set_a2);
+            read_register(3'd4, 8'h0F, value);
+            if (value[22:21] != 2'b11)
+                fail($sformatf("COMMIT_PENDING %h after COMMITs to contexts 21 and 22", value));
+            read_frames(5, earlier_frames);
+            push_frame(5, 1, 2048, 4, STYLE_MIXED, $urandom, 20);
+            first = pending[pending.size() - 1];
+            push_frame(5, 2, 2048, 4, STYLE_MIXED, $urandom, 20);
+            second = pending[pending.size() - 1];
+            push_frame(4, 0, 2048, 8, STYLE_MIXED, $urandom, 20);
+
+            wait_port_open(5, 2, 8000);
+            wait_commit_taken(22, 8000, high_reads);
+            note($sformatf("bit 22 of COMMIT_PENDING read 1 %0d times after frame 2 opened", high_reads));
+            stage_set(set_b);
+            write_register(3'd4, 8'h0E, 32'd22);
+            read_register(3'd4, 8'h0F, value);
+            if (!value[22])
+                fail($sformatf("COMMIT_PENDING %h right after the COMMIT of the next set to context 22", value));
+
+            wait_frames(5, int'(earlier_frames) + 2, 20000, frames);
+            read_register(3'd4, 8'h25, value);
+            if (value != 32'h20)
+                fail($sformatf("PORT_STATUS_5 %h after frame 2, expected 20 (complete on channel 2)", value));
+            check_set_writes("frame 1 on context 21", set_a, first);
+            check_set_writes("frame 2 on context 22", set_a2, second);
+            check_set_writes("the next set of context 22, before its frame", set_b, null);
+
+            // The frame after them takes the new set
+            push_frame(5, 2, 64, 4, STYLE_MIXED, $urandom);
+            further = pending[pending.size() - 1];
+            wait_frames(5, int'(earlier_frames) + 3, 5000, frames);
+            read_register(3'd4, 8'h0F, value);
+            if (value[22:21] != 2'b00)
+                fail($sformatf("COMMIT_PENDING %h after frames took the sets of contexts 21 and 22", value));
+            finish_round("commit order");
+            check_set_writes("frame 2 on context 22, at the end", set_a2, second);
+            check_set_writes("frame 3 on context 22", set_b, further);
+        endtask
+
+        // The same procedure while a memory stall holds the frame start back
+        task test_commit_order_stall();
+            context_set_t set_old;
+            context_set_t set_new;
+            frame_result opened;
+            frame_result next;
+            bit [31:0] value;
+            longint stall_end;
+            int high_reads;
+
+            phase = "commit order under a stall";
+            memory_setup(100, 1, 30);
+            set_old = buffer_set(25, 5);
+            set_new = buffer_set(25, 6);
+            program_context(25, set_old);
+            u_memory1.aw_stall = 1'b1;
+            u_memory1.w_stall = 1'b1;
+            // Port 7 fills the queues with a tile row of raw tiles before port 6's frame starts
+            push_frame(7, 0, 256, 16, STYLE_RAW, $urandom);
+            cycles(600);
+            push_frame(6, 1, 64, 4, STYLE_MIXED, $urandom);
+            opened = pending[pending.size() - 1];
+            wait_port_open(6, 1, 2000);
+            read_register(3'd4, 8'h0F, value);
+            note($sformatf("bit 25 of COMMIT_PENDING is %0d with the frame open and the memory side stalled", value[25]));
+
+            // The stall ends 1000 cycles after the frame opened, whenever software commits
+            stall_end = cycle + 1000;
+            high_reads = 0;
+            forever begin
+                if (cycle >= stall_end) begin
+                    u_memory1.aw_stall = 1'b0;
+                    u_memory1.w_stall = 1'b0;
+                end
+                read_register(3'd4, 8'h0F, value);
+                if (!value[25])
+                    break;
+                high_reads++;
+                if (cycle > stall_end + 8000) begin
+                    fail("bit 25 of COMMIT_PENDING still 1 8000 cycles after the stall");
+                    break;
+                end
+                cycles(10);
+            end
+            note($sformatf("bit 25 of COMMIT_PENDING read 1 %0d times, until %0d cycles %s the stall's end", high_reads,
+                           (cycle > stall_end) ? cycle - stall_end : stall_end - cycle, (cycle > stall_end) ? "after" : "before"));
+            stage_set(set_new);
+            write_register(3'd4, 8'h0E, 32'd25);
+            while (cycle < stall_end)
+                cycles(1);
+            u_memory1.aw_stall = 1'b0;
+            u_memory1.w_stall = 1'b0;
+            push_frame(6, 1, 64, 4, STYLE_MIXED, $urandom);
+            next = pending[pending.size() - 1];
+            settle();
+            foreach (pending[i])
+                if (pending[i].port == 7)
+                    void'(observe_skips(pending[i]));
+            check_set_writes("the frame open during the stall", set_old, opened);
+            check_set_writes("the frame after it", set_new, next);
+            read_register(3'd4, 8'h0F, value);
+            if (value[25])
+                fail($sformatf("COMMIT_PENDING %h after a frame took the set of context 25", value));
+            check_frames("commit order under a stall");
+            for (int n = 0; n < 8; n++)
+                check_counters(n, "commit order under a stall");
+        endtask
+
         // Buffer change between frames, frame completion and write errors
         task test_frames();
             context_set_t set_a;
@@ -1524,6 +1725,9 @@ module twe_tb;
             program_context(3, set_a);
             push_frame(0, 3, 64, 8, STYLE_RAW, frame.key);
             finish_round("payload limit on port 0");
+
+            test_commit_order();
+            test_commit_order_stall();
         endtask
 
 
@@ -1878,6 +2082,99 @@ module twe_tb;
             end
         endtask
 
+        // pixN_rst_n alone at a random phase and its minimum length, then a
+        // frame from the first cycle that the port must take
+        task pixel_reset_frame(int port, int vc, output real offset);
+            real length;
+            int period_ps;
+            period_ps = int'(pixel_period[port] * 1000.0);
+            // An idle clock has stopped, and it restarts at once when woken. The
+            // offset keeps the release clear of the edges, so that the pin
+            // relay's 10 ps cannot move it across one.
+            offset = real'($urandom_range(period_ps - 20, 20)) / 1000.0;
+            #(real'($urandom_range(999, 0)) / 1000.0 * period_ns);
+            clock_wake[port] = 1'b1;
+            @(posedge pix_clk[port]);
+            #(offset);
+            length = (16.0 * pixel_period[port] > 16.0 * period_ns) ? 16.0 * pixel_period[port] : 16.0 * period_ns;
+            pix_rst_n[port] = 1'b0;
+            stimulus[port].delete();
+            start_gate[port] = FIRST_ACCESS_EDGE - 1;
+            rules[port].abort();
+            #(length - 3.0 * pixel_period[port]);
+            quiet[port] = 1'b1;
+            #(3.0 * pixel_period[port]);
+            pix_rst_n[port] = 1'b1;
+            quiet[port] = 1'b0;
+            push_frame(port, vc, 16, 4, STYLE_MIXED, $urandom);
+        endtask
+
+        // Twelve pixel resets on every port at once, with the ports' clocks
+        // between 1.4 and 10 ns, and the frame after each one counted and written
+        task test_pixel_resets();
+            real periods [8] = '{1.400, 1.720, 10.000, 1.530, 1.610, 10.000, 1.470, 1.680};
+            real offsets [8];
+            bit [31:0] first [8];
+            bit [31:0] frames;
+            int finished;
+            longint start;
+
+            phase = "pixel resets";
+            memory_setup(100, 1, 30);
+            for (int n = 0; n < 8; n++) begin
+                ready_contexts(n);
+                pixel_period[n] = periods[n];
+            end
+            clear_buffers();
+            for (int n = 0; n < 8; n++)
+                read_frames(n, first[n]);
+
+            for (int round = 0; round < 12; round++) begin
+                phase = $sformatf("pixel reset %0d", round + 1);
+                finished = 0;
+                for (int n = 0; n < 8; n++)
+                    fork
+                        automatic int port = n;
+                        begin
+                            pixel_reset_frame(port, round % 2, offsets[port]);
+                            finished++;
+                        end
+                    join_none
+                while (finished < 8)
+                    @(posedge clk);
+                wait_stimulus(4000);
+
+                // A port whose write side stayed shut never counts its frame
+                for (int n = 0; n < 8; n++) begin
+                    start = cycle;
+                    do begin
+                        read_frames(n, frames);
+                        if (int'(frames) >= expected_frames(n))
+                            break;
+                        cycles(20);
+                    end while (cycle - start < 2000);
+                    if (int'(frames) != expected_frames(n)) begin
+                        fail($sformatf("port %0d at %0.3f ns: FRAMES_%0d is %0d, expected %0d, after the reset released %0.3f ns after a pixel edge",
+                                       n, pixel_period[n], n, frames, expected_frames(n), offsets[n]));
+                        extra_frames[n] += int'(frames) - expected_frames(n);
+                    end
+                end
+                wait_memories_idle(4000);
+                cycles(20);
+                check_frames(phase);
+            end
+
+            phase = "pixel resets";
+            for (int n = 0; n < 8; n++) begin
+                read_frames(n, frames);
+                if (frames - first[n] != 32'd12)
+                    fail($sformatf("port %0d at %0.3f ns: FRAMES_%0d rose by %0d over 12 pixel resets, expected 12",
+                                   n, pixel_period[n], n, frames - first[n]));
+                check_counters(n, "pixel resets");
+                pixel_period[n] = PIXEL_PERIOD;
+            end
+        endtask
+
         // Each reset alone in mid-traffic, then together
         task test_resets();
             int busy [$];
@@ -1899,6 +2196,7 @@ module twe_tb;
                 if (n != 6)
                     busy.push_back(n);
             reset_scenario(2, 6, real'($urandom_range(2221, 0)) / 1000.0, busy);
+            test_pixel_resets();
         endtask
 
         // The assertion point walks over two pixel clock periods after a line start
@@ -1937,6 +2235,14 @@ module twe_tb;
             return choices[$urandom_range(choices.size() - 1, 0)];
         endfunction
 
+        // A COMMIT also leaves its context's bit of COMMIT_PENDING set until a frame takes the set
+        function void model_write(bit [2:0] unit, bit [7:0] address, bit [31:0] value);
+            register_model[unit][address] = value & write_mask(unit, address);
+            if (unit == 3'd4 && address == 8'h0E)
+                register_model[4][8'h0F][value[4:0]] = 1'b1;
+            mirror_write(unit, address, value);
+        endfunction
+
         task model_access(packet_t packet);
             bit [31:0] value;
             int expected;
@@ -1945,10 +2251,8 @@ module twe_tb;
             if (packet.op == 2'd0 && expected == 0 && value != register_model[packet.unit][packet.address])
                 fail($sformatf("unit %0d register %h reads %h, expected %h", packet.unit, packet.address, value,
                                register_model[packet.unit][packet.address]));
-            if (packet.op == 2'd1 && expected == 0) begin
-                register_model[packet.unit][packet.address] = packet.value & write_mask(packet.unit, packet.address);
-                mirror_write(packet.unit, packet.address, packet.value);
-            end
+            if (packet.op == 2'd1 && expected == 0)
+                model_write(packet.unit, packet.address, packet.value);
         endtask
 
         task test_commands();
@@ -1960,6 +2264,7 @@ module twe_tb;
             int owed [$];
             int status;
             bit [31:0] port_state;
+            bit [31:0] taken;
 
             memory_setup(100, 1, 20);
 
@@ -2059,10 +2364,8 @@ module twe_tb;
                     if (burst[i].op == 2'd0 && status == 0 && value != register_model[burst[i].unit][burst[i].address])
                         fail($sformatf("back-to-back read of unit %0d register %h gave %h, expected %h", burst[i].unit,
                                        burst[i].address, value, register_model[burst[i].unit][burst[i].address]));
-                    if (burst[i].op == 2'd1 && status == 0) begin
-                        register_model[burst[i].unit][burst[i].address] = burst[i].value & write_mask(burst[i].unit, burst[i].address);
-                        mirror_write(burst[i].unit, burst[i].address, burst[i].value);
-                    end
+                    if (burst[i].op == 2'd1 && status == 0)
+                        model_write(burst[i].unit, burst[i].address, burst[i].value);
                 end
                 command_busy = 1'b0;
             end
@@ -2095,8 +2398,20 @@ module twe_tb;
             // COMMIT ignores bits 31 to 5
             stage_set(buffer_set(31, 1));
             write_register(3'd4, 8'h0E, {$urandom, 5'd31});
+
+            // The frames open on contexts 5 and 22 may have taken their sets by now
+            phase = "commands: commit pending";
+            taken = 32'h0040_0020;
+            read_register(3'd4, 8'h0F, value);
+            if (!value[31] || (value & ~taken) != ((register_model[4][8'h0F] | 32'h8000_0000) & ~taken))
+                fail($sformatf("COMMIT_PENDING %h after a COMMIT to context 31, expected %h outside bits 5 and 22",
+                               value, (register_model[4][8'h0F] | 32'h8000_0000) & ~taken));
             push_frame(7, 3, 48, 8, STYLE_MIXED, $urandom);
             finish_round("commands: port state");
+            read_register(3'd4, 8'h0F, value);
+            if (value != (register_model[4][8'h0F] & ~(taken | 32'h8000_0000)))
+                fail($sformatf("COMMIT_PENDING %h after frames on contexts 5, 22 and 31, expected %h",
+                               value, register_model[4][8'h0F] & ~(taken | 32'h8000_0000)));
 
             // With no frame open the width is unknown, so the tile count reads 0
             read_register(3'd2, 8'h11, port_state);
@@ -2150,6 +2465,8 @@ module twe_tb;
         initial begin
             int unsigned run_seed;
             real phase_ns;
+            real high_ns;
+            real low_ns;
             pix_clk[n] = 1'b0;
             pix_rst_n[n] = 1'b0;
             if (!$value$plusargs("seed=%d", run_seed))
@@ -2157,10 +2474,13 @@ module twe_tb;
             phase_ns = real'((run_seed * 7919 + n * 3301) % 1111) / 1000.0;
             #(phase_ns);
             forever begin
+                // Both halves are taken at the rising edge, so that a new period starts whole
+                high_ns = real'(int'(pixel_period[n] * 1000.0) / 2) / 1000.0;
+                low_ns = pixel_period[n] - high_ns;
                 pix_clk[n] = 1'b1;
-                #(0.555);
+                #(high_ns);
                 pix_clk[n] = 1'b0;
-                #(0.556);
+                #(low_ns);
                 if (stop_idle_clocks && idle_edges[n] > 64 && stimulus[n].size() == 0 && rst_n && pix_rst_n[n]) begin
                     clock_wake[n] = 1'b0;
                     wait (clock_wake[n] || !rst_n || !pix_rst_n[n]);

@@ -1,5 +1,6 @@
 // Address unit of one partition. It keeps the contexts of the partition's two
-// ports and, for each port, a copy of the context taken at frame start, and it
+// ports and, for each port, a copy of the context taken at frame start, shows
+// which contexts hold a committed set that no frame has taken yet, and it
 // takes one descriptor a cycle from the receive FIFO. A tile gets its payload
 // address and its header entry, skipped rows give one missing entry a cycle,
 // and a frame end flushes the header collector and hands the frame to the
@@ -19,6 +20,7 @@ module twe_address_unit #(
     input  logic [31:5]     commit_payload_size,
     input  logic [39:5]     commit_header_base,
     input  logic [19:0]     commit_header_size,
+    output logic [7:0]      commit_pending,
 
     input  logic            head_valid,
     input  logic [1:0]      head_kind,
@@ -260,6 +262,23 @@ module twe_address_unit #(
                 skip_row  <= skip_row + 10'd1;
             end else begin
                 skip_tile <= skip_tile + 8'd1;
+            end
+        end
+    end
+
+    // A committed set is pending until a frame start takes it. A commit in the
+    // cycle of a frame start on its context comes after it: the frame takes
+    // the set from before, and the new set stays pending.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            commit_pending <= '0;
+        end else begin
+            for (int i = 0; i < 8; i++) begin
+                if (commit_here && commit_context[2:0] == 3'(i)) begin
+                    commit_pending[i] <= 1'b1;
+                end else if (start && start_context == 3'(i)) begin
+                    commit_pending[i] <= 1'b0;
+                end
             end
         end
     end

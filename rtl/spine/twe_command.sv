@@ -29,6 +29,7 @@ module twe_command #(
     output logic [31:5]           commit_payload_size,
     output logic [39:5]           commit_header_base,
     output logic [19:0]           commit_header_size,
+    input  logic [31:0]           commit_pending,
 
     input  logic [7:0][31:0]      frames,
     input  logic [7:0][5:0]       port_status,
@@ -107,11 +108,11 @@ module twe_command #(
 
     // Spine read selects, decoded from the header word as it is taken so
     // that the read multiplexer starts from registered one-hot selects
-    logic [13:0]       header_register_select;
+    logic [14:0]       header_register_select;
     logic [23:0]       header_counter_select;
-    logic [13:0]       register_select;
+    logic [14:0]       register_select;
     logic [23:0]       counter_select;
-    logic [13:0][31:0] register_values;
+    logic [14:0][31:0] register_values;
     logic [23:0][31:0] counter_values;
     logic [31:0]       spine_value;
     logic              spine_readable;
@@ -131,6 +132,7 @@ module twe_command #(
             8'h0C: header_register_select[7] = 1'b1;
             8'h0D: header_register_select[8] = 1'b1;
             8'h0E: header_register_select[9] = 1'b1;
+            8'h0F: header_register_select[14] = 1'b1;
             8'h30: header_register_select[10] = 1'b1;
             8'h31: header_register_select[11] = 1'b1;
             8'h32: header_register_select[12] = 1'b1;
@@ -166,6 +168,7 @@ module twe_command #(
     assign register_values[11] = axi_errors[1];
     assign register_values[12] = 32'(axi_outstanding[0]);
     assign register_values[13] = 32'(axi_outstanding[1]);
+    assign register_values[14] = commit_pending;
 
     for (genvar n = 0; n < 8; n++) begin : g_counter
         assign counter_values[3 * n]     = frames[n];
@@ -175,7 +178,7 @@ module twe_command #(
 
     always_comb begin
         spine_value = '0;
-        for (int i = 0; i < 14; i++) begin
+        for (int i = 0; i < 15; i++) begin
             spine_value = spine_value | (register_values[i] & {32{register_select[i]}});
         end
         for (int i = 0; i < 24; i++) begin

@@ -3,7 +3,8 @@
 // reads one beat a cycle while the synchronized pointer shows data. The pixel
 // reset pin or the core reset resets both sides at once, and after the release
 // the write side waits for the read side's acknowledge, so that no beat from
-// before the reset is read.
+// before the reset is read. The port reopens in whichever order the two sides
+// leave reset.
 // Each reset is announced to the partition with out_abort before any new beat.
 module twe_pixel_fifo (
     input  logic        pixel_clk,
@@ -53,7 +54,6 @@ module twe_pixel_fifo (
     logic [3:0]  write_gray;
     logic        read_live;
     logic        acknowledge;
-    logic        acknowledge_low;
     logic        write_open;
 
     twe_sync u_acknowledge_sync (
@@ -64,25 +64,26 @@ module twe_pixel_fifo (
 
     assign write_next = write_binary + 4'd1;
 
-    // The write side opens only on an acknowledge that rose after its own
-    // reset, because the synchronizer may still show one from before it.
+    // The write side opens on the first acknowledge after its release, which
+    // is the read side's new read_live even if that rose first. An
+    // acknowledge from before the reset can't be left in the synchronizer:
+    // the reset reaches the read side within one core period and clears
+    // read_live on the next edge, and it lasts at least 16 cycles of each
+    // clock, so the synchronizer has shown read_live low for many pixel
+    // cycles by the release.
     always_ff @(posedge pixel_clk) begin
         if (!write_rst_n) begin
-            input_valid     <= 1'b0;
-            write_binary    <= '0;
-            write_gray      <= '0;
-            acknowledge_low <= 1'b0;
-            write_open      <= 1'b0;
+            input_valid  <= 1'b0;
+            write_binary <= '0;
+            write_gray   <= '0;
+            write_open   <= 1'b0;
         end else begin
             input_valid <= pixel_valid & write_open;
             if (input_valid) begin
                 write_binary <= write_next;
                 write_gray   <= write_next ^ (write_next >> 1);
             end
-            if (!acknowledge) begin
-                acknowledge_low <= 1'b1;
-            end
-            if (acknowledge && acknowledge_low) begin
+            if (acknowledge) begin
                 write_open <= 1'b1;
             end
         end

@@ -742,6 +742,7 @@ module twe_top (
     logic [31:5]  commit_payload_size;
     logic [39:5]  commit_header_base;
     logic [19:0]  commit_header_size;
+    logic [31:0]  commit_pending;
     logic [7:0][31:0] status_frames;
     logic [7:0][5:0]  status_port;
     logic [7:0][31:0] status_tiles_dropped;
@@ -790,6 +791,7 @@ module twe_top (
         .commit_payload_size (commit_payload_size),
         .commit_header_base  (commit_header_base),
         .commit_header_size  (commit_header_size),
+        .commit_pending      (commit_pending),
         .frames              (status_frames),
         .port_status         (status_port),
         .tiles_dropped       (status_tiles_dropped),
@@ -822,6 +824,7 @@ module twe_top (
         .commit_payload_size (commit_payload_size),
         .commit_header_base  (commit_header_base),
         .commit_header_size  (commit_header_size),
+        .commit_pending      (commit_pending[15:0]),
         .frames              (status_frames[3:0]),
         .port_status         (status_port[3:0]),
         .tiles_dropped       (status_tiles_dropped[3:0]),
@@ -870,6 +873,7 @@ module twe_top (
         .commit_payload_size (commit_payload_size),
         .commit_header_base  (commit_header_base),
         .commit_header_size  (commit_header_size),
+        .commit_pending      (commit_pending[31:16]),
         .frames              (status_frames[7:4]),
         .port_status         (status_port[7:4]),
         .tiles_dropped       (status_tiles_dropped[7:4]),

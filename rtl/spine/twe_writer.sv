@@ -29,6 +29,7 @@ module twe_writer #(
     input  logic [31:5]          commit_payload_size,
     input  logic [39:5]          commit_header_base,
     input  logic [19:0]          commit_header_size,
+    output logic [1:0][7:0]      commit_pending,
 
     output logic [3:0][31:0]     frames,
     output logic [3:0][5:0]      port_status,
@@ -151,6 +152,7 @@ module twe_writer #(
             .commit_payload_size (commit_payload_size),
             .commit_header_base  (commit_header_base),
             .commit_header_size  (commit_header_size),
+            .commit_pending      (commit_pending[a]),
             .head_valid          (head_valid[a]),
             .head_kind           (head_kind[a]),
             .head_port           (head_port[a]),
