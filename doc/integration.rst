@@ -34,7 +34,9 @@ only.
 The I/O budgets that the block is built to are given in the plan, section
 Clocks, modes and resets. They count from the mean clock arrival at the block's
 port registers, so the chip sees the block's clock insertion only as the
-latency in its Liberty view.
+latency in its Liberty view. Like every timing view of the block, that view
+comes from timing that reads a typical-only SRAM view scaled by 10%, so it is an
+estimate (section Hand-off views).
 
 AXI ports and the NoC
 ---------------------
@@ -135,7 +137,9 @@ instance          place       orientation  origin (um)
 
 The partition is 285.120 x 190.080 um, so the two copies on each side are
 4.032 um apart. The partition's own sign-off runs in its own frame, and the
-flat timing of the whole chip times each placed copy with its extraction.
+flat timing of the whole chip times each placed copy with its extraction. Both
+read a typical-only SRAM view scaled by 10%, so their timing figures are
+estimates (section Hand-off views).
 
 All signal pins of the partition are on M4 on its east edge, in its own frame,
 which is the edge that faces the spine in every copy. From south to north:
@@ -206,13 +210,14 @@ status (broken, write error, payload or header limit passed, channel) in
 PORT_STATUS_N. Only a complete frame is known to be in memory. A frame that has
 closed at the pixel port may still have writes outstanding.
 
-Software can poll FRAMES_N and then read PORT_STATUS_N. For port 2 the read
-packet for FRAMES_2 is the single word ``0x0400_0018``, and it is answered by a
-status word and then the count. PORT_STATUS_N holds the last complete frame
-only, so if FRAMES_N has moved by more than one since the last poll, the status
-of the frames in between is not kept. The partition counters (LINES_DROPPED,
-ROWS_SKIPPED, FRAMES_BROKEN, FRAMES_DROPPED) and TILES_DROPPED_N explain a
-broken frame.
+To pair a status with its frame, software reads FRAMES_N, then PORT_STATUS_N,
+then FRAMES_N again. When both counts agree, the status belongs to that frame.
+For port 2 the read packets are the single words ``0x0400_0018`` (FRAMES_2) and
+``0x0400_0019`` (PORT_STATUS_2), and each is answered by a status word and then
+the value. PORT_STATUS_N holds the last complete frame only, so if FRAMES_N has
+moved by more than one since the last poll, the status of the frames in between
+is not kept. The partition counters (LINES_DROPPED, ROWS_SKIPPED, FRAMES_BROKEN,
+FRAMES_DROPPED) and TILES_DROPPED_N explain a broken frame.
 
 Scan test
 ---------
@@ -291,6 +296,10 @@ The top's timing models leave out the exceptions given with ``-to`` or
 ``-through`` (the bounds on the pixel FIFO crossings and the resets), so they
 can be tighter than the layout on those paths.
 
+The Liberty views of both levels and the flat timing are estimates, because
+they come from timing that reads a typical-only SRAM view scaled by 10% at SS
+and FF (plan, section Clocks, modes and resets).
+
 Partition budgets
 -----------------
 
@@ -342,6 +351,8 @@ own scan ports 2.0 ns outside, and the spine's path on to a partition adds to
 that. The partition's routed layout meets the split: its sign-off timing reads
 +5.3 ps of setup at SS on a pixel input and +3.9 ps of hold in ``shift`` at
 FF (the sign-off's timing checks alone on R13, runs E12 to E16; the whole runs are S19 and S20).
+Both are estimates, because the partition's timing reads a typical-only SRAM
+view scaled by 10% (section Hand-off views).
 
 The routed spine of R20 keeps every budget of every copy at SS and FF in
 both modes, in both orientations: the hand-off budget check passes with a
@@ -378,7 +389,9 @@ Known weaknesses
 ----------------
 
 They were found by the checks or by reasoning, and the figures name their
-runs.
+runs. The partition's slacks and every flat figure in this list rest on a
+typical-only SRAM view scaled by 10%, so they are estimates (section Hand-off
+views).
 
 * ``pixN_rst_n`` keeps the pixel port budget of 445 ps, counted from the mean
   pixel clock arrival, and its crossing into the core domain has one core

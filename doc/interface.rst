@@ -122,8 +122,9 @@ the port's LINES_DROPPED counter goes up by one, and its tile row is *skipped*.
 * It is not the frame's first line and its length differs from W.
 * Its channel differs from the open frame's.
 * It starts while no frame is open.
-* It is the first line of a tile row and both halves of the port's strip buffer
-  still hold tile rows that are not yet read.
+* It is the first line of a tile row, and either both halves of the port's
+  strip buffer still hold tile rows that are not yet read or the port's event
+  store has fewer than two free entries.
 * A ``line_start`` arrives before its ``line_end``: the open line is dropped,
   and the new line starts normally.
 
@@ -133,9 +134,10 @@ Each skipped row counts once in ROWS_SKIPPED, and its tiles are reported as
 missing (see the header entry), so later rows keep their tile indices.
 
 If the first line of a frame breaks the length rules, W is unknown. The frame is
-then closed as broken at once, and the port ignores lines until the next
-``frame_start``. That line counts in LINES_DROPPED and the frame in
-FRAMES_BROKEN, and no row counts in ROWS_SKIPPED.
+then closed as broken when that line ends (a line over 2,048 pixels at its
+``line_end``), and the port ignores lines until the next ``frame_start``. That
+line counts in LINES_DROPPED and the frame in FRAMES_BROKEN, and no row counts
+in ROWS_SKIPPED.
 
 Frame markers act even on a dropped line. A ``frame_start`` while a frame is
 open first closes the open frame as broken (its partial tile row is skipped),
@@ -146,19 +148,28 @@ skipped, if it was closed by a new ``frame_start`` or by a FIFO reset, or if the
 spine found a limit passed (below). FRAMES_BROKEN counts the frames that the
 partition closes as broken.
 
-Each port has an ordered store of eight entries for its frame events. A stall of the memory side
-fills the payload queue and both strip halves, and the lines that keep arriving
-are dropped, so their rows are skipped. Consecutive skipped rows are merged into
-one event of up to 1,023 rows (a longer run starts a new entry), so a stall of
-any length takes a bounded number of entries, and room for the open frame's
-frame end is always kept. When a skipped row can neither merge nor take an entry
-without using that room, the frame is closed as broken there and the port ignores
-lines until the next ``frame_start``. A frame start that finds fewer
-than three free entries is refused: that whole frame is dropped, FRAMES_DROPPED
-goes up by one, and the port ignores lines until the next ``frame_start``. A refused frame writes nothing, not even headers, and changes neither
-FRAMES_N nor PORT_STATUS_N. Which frame start finds the store full depends on
-the block's timing, so a testbench checks only that refused frames are counted
-and leave no trace in memory.
+When a FIFO reset (``inQ_abort``) closes a frame, the open line counts in
+LINES_DROPPED unless it was already dropped, and a tile row that has begun is
+skipped. While the frame's first line is still open, W is unknown and no row is
+skipped.
+
+Each port has an ordered store of eight entries for its frame events. A stall of
+the memory side fills the payload queue and both strip halves, and the lines
+that keep arriving are dropped, so their rows are skipped. A skipped row takes
+its entry when the row ends (its fourth line ends or its frame closes).
+Consecutive skipped rows are merged into one event while that event waits in the
+store and holds 1,021 rows or fewer, so an event holds at most 1,023 rows and a
+longer run starts a new entry. A stall of any length therefore takes a bounded
+number of entries, and room for the open frame's frame end is always kept. When
+a skipped row can neither merge nor take an entry without using that room, the
+frame is closed as broken there and the port ignores lines until the next
+``frame_start``. That row still counts in ROWS_SKIPPED. A frame start that finds
+fewer than three free entries is refused: that whole frame is dropped,
+FRAMES_DROPPED goes up by one, and the port ignores lines until the next
+``frame_start``. A refused frame writes nothing, not even headers, and changes
+neither FRAMES_N nor PORT_STATUS_N. Which frame start finds the store full
+depends on the block's timing, so a testbench checks only that refused frames
+are counted and leave no trace in memory.
 
 Counting rules
 ~~~~~~~~~~~~~~
@@ -166,8 +177,12 @@ Counting rules
 The counters follow these rules, which settle the cases that the rules above
 leave open.
 
+* A dropped line or a skipped row may be counted at any point from its start
+  to its end.
 * A line that starts with no frame open counts in LINES_DROPPED, including the
   lines ignored after a frame was closed as broken.
+* Every line of a refused frame, its first line too, counts in LINES_DROPPED as
+  a line with no frame open.
 * Every line that starts in an open frame takes a line position, a dropped line
   too, so tile rows and a partial last row are counted by position.
 * Lines after a dropped line in the same tile row are never counted, even when
@@ -329,17 +344,19 @@ AXI writes
      - ID as sent; any response other than OKAY is an error
 
 Manager 0 carries ports 0 to 3 (partitions 0 and 1) and manager 1 ports 4 to 7.
+A stall on one manager holds back only the ports that it carries.
 A payload write is one burst for a tile, split in two where it would cross a 4 KB
 boundary. A header write is a single beat of eight entries at a 32-byte aligned
 address. The last header beat of a frame may be partial, and then has strobes
 only on the entries written. W beats follow AW order, and a W beat may come
 before its AW.
 
-The order of writes between ports, between the two partitions of a manager, and
-between a frame's header and payload writes is free. Each port's writes of one
-frame follow tile order, for payload and for headers separately. The memory side
-must answer writes of one ID in order, as AXI requires. A manager keeps at most
-64 writes outstanding, each burst half counting as one.
+The order of writes between ports, between the two partitions of a manager,
+between a frame's header and payload writes, and between the writes of two
+frames of one port is free. Each port's writes of one frame follow tile order,
+for payload and for headers separately. The memory side must answer writes of
+one ID in order, as AXI requires. A manager keeps at most 64 writes outstanding,
+each burst half counting as one, and counts them as AXI_OUTSTANDING_M does.
 
 A frame is *complete* when every write of the frame has been answered. Its port's
 FRAMES counter then goes up by one and PORT_STATUS is updated, with the write
@@ -353,7 +370,8 @@ Command and response streams
 
 ``cmd_valid``, ``cmd_ready``, ``cmd_data[31:0]`` (in) and ``rsp_valid``,
 ``rsp_ready``, ``rsp_data[31:0]`` (out) are valid/ready streams in the ``clk``
-domain. A word moves when valid and ready are both high.
+domain. A word moves only when valid and ready are both high, and ``cmd_valid``
+may fall again before its word is taken.
 
 .. list-table:: Command header word
    :header-rows: 1
@@ -475,7 +493,9 @@ context, and only COMMIT makes them active.
    * - 0x32, 0x33
      - AXI_OUTSTANDING_M
      - RO
-     - writes of manager M awaiting a response
+     - writes that manager M has issued and that are not yet answered; a write
+       counts from the cycle it is issued, which can be before its AW handshake
+       (at most two such writes), until just after its response
 
 Counters stop at 0xFFFF_FFFF, FRAMES_N aside, and are cleared only by
 ``rst_n``. Every address not listed is unmapped. A write to a read-only register
@@ -543,7 +563,8 @@ Port q (0 or 1) of partition k is pixel port 2k + q.
      - PORT_STATE_q
      - RO
      - [0] frame open, [2:1] channel, [15:8] tiles a row (W/16, 0 if unknown
-       or no frame is open); [2:1] keeps the last frame's channel after it ends
+       or no frame is open); [2:1] keeps the channel of the last frame that was
+       opened, and a refused frame start leaves it
 
 Counters stop at 0xFFFF_FFFF and are cleared only by ``rst_n``. The spine
 decodes this map for every partition: it answers an unmapped address, or a write
@@ -623,7 +644,8 @@ each beat or descriptor sent, and gets one back for each ``credit`` pulse.
 A port's descriptors come in order: frame start, then tiles and skipped rows in
 tile index order, then frame end. A frame whose first line broke the length
 rules sends frame start and a broken frame end only. The order between the two
-ports of a partition is free.
+ports of a partition is free. The beats on ``beat_`` come in the order of their
+tiles' descriptors, across both ports.
 
 ``reg_valid`` carries one request a cycle at most, and the spine sends the next
 one only after ``reg_rvalid`` has answered the last. Every request, a write too,

@@ -117,6 +117,15 @@ uncertainty. The AXI and command ports have 310 ps of external delay each way,
 the pixel ports 445 ps in, and the scan ports 2.0 ns in shift. These budgets
 count from the mean clock arrival at the spine's port registers.
 
+The kit's Liberty views of ``fakeram_256x128`` and ``fakeregfile_64x64`` hold
+one operating condition, typical (0.7 V, 25 C). The flow and sign-off read that
+one view at SS and at FF, and the partition's constraints derate the SRAM cells
+by 10% either way, against 5% for the other cells. Every SRAM arc in the
+partition's timing at SS and FF, in the partition's timing views that the top
+and the hand-off use, and in the flat timing is therefore the typical table
+scaled by 10%. The partition's setup at SS and hold at FF, the timing views of
+both levels and the flat timing are estimates for this reason.
+
 ``rst_n`` resets the core and ``pixN_rst_n`` resets pixel domain N. Each is
 asserted asynchronously and released through a two-flop synchronizer in the
 spine. Behind the synchronizers all flops use a synchronous reset, because
@@ -176,6 +185,10 @@ rate, measured by the testbench's workload run as ``FIGURE pixels_per_cycle``
 last header write). It holds for six lanes or more. Five lanes leave no margin
 for the gaps between tile rows, and four lanes need the line time stretched by
 4,096 / 3,300 = 1.24, which is about 20% line blanking.
+
+Full rate holds for lines of 32 pixels or more. With shorter lines, or when a
+port changes to shorter lines without blanking, tile rows can be skipped for a
+full strip, until the longer rows ahead of them have drained.
 
 ``LANES`` sets the size of a partition. It is planned at 8 and accepted from 4
 to 8, and the RTL supports all values in that range. The estimate is 66,000
@@ -508,6 +521,9 @@ number from its view, while the flat run derates the partition's capture clock
 path by 5%. The spine therefore keeps a hold margin on partition inputs of 5%
 of the partition's measured insertion plus 5 ps at each corner. With 300 ps of
 insertion at SS that is 20 ps. The flat run with extracted parasitics decides.
+The partition's views and the flat run both come from timing that reads the
+typical-only SRAM view scaled by 10%, so their figures are estimates (section
+Clocks, modes and resets).
 
 Strip bank to staging
 ---------------------
@@ -614,3 +630,7 @@ tile length to payload address              address units beside the managers,
                                             six-cycle bound with an RTL
                                             assertion, 64-beat payload queue
 ==========================================  ===================================
+
+The views and the flat timing in the first row come from timing that reads the
+typical-only SRAM view scaled by 10%, so they are estimates (section Clocks,
+modes and resets).
