@@ -1,6 +1,6 @@
 # Spine fixes on the routed layout, ahead of the routed repair
 # Scan chain ends move off the boundary registers (scan_ends.tcl). The weak
-# buffers that sign-off found on the test trees and north-edge input paths
+# buffers that sign-off found on the test trees and north-edge port paths
 # (see test_trees.tcl) are strengthened, the cells legalized, and the nets
 # that changed routed again.
 
@@ -17,6 +17,7 @@ puts "scan chain ends moved off boundary registers: $moved"
 set fixed 0
 incr fixed [strengthen "test trees" [weak_buffers {scan_en test_mode} 0]]
 incr fixed [strengthen "north-edge input paths" [weak_buffers [port_names {cmd_* axi*}] 1]]
+incr fixed [strengthen "north-edge output paths" [weak_drivers [port_names {cmd_* rsp_* axi*} OUTPUT]]]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

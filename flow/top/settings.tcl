@@ -18,7 +18,12 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Clock tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# With BUFx4 among them the pixel trees came out up to ten levels deep, at
+# 257 ps of insertion, and pixN_rst_n then missed its recovery into the read
+# side's reset synchronizer by 23 ps, because its budget counts from the pixel
+# registers' mean arrival (run N1). From BUFx8 up they were 147 to 213 ps at
+# the tree stage (run E26).
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 40

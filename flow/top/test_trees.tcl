@@ -1,4 +1,4 @@
-# Weak buffers on the test controls' trees and on the north-edge input paths
+# Weak buffers on the test controls' trees and on the north-edge port paths
 #
 # Case analysis holds scan_en and test_mode constant in func, so repairs
 # after global placement leave their trees alone. In run S4 of the R13
@@ -13,7 +13,10 @@
 # nets.
 #
 # Every buffer and inverter weaker than a drive of 4 on these trees and in the
-# combinational fan-out of the north-edge data inputs is brought up to 4.
+# combinational fan-out of the north-edge data inputs is brought up to 4, and
+# so is every one in the buffer chains that drive the north-edge outputs. In
+# run E26 the AXI address outputs missed by up to 72 ps through two BUFx2 slew
+# buffers of 83 to 115 ps each, which the routed repair left in place.
 # Hold buffers (named hold*) keep their size, since they are there for delay.
 
 # Buffers and inverters of drive below 4, found from the nets of the named
@@ -53,10 +56,37 @@ proc weak_buffers {port_names through_logic} {
     return $weak
 }
 
-proc port_names {patterns} {
+# Buffers and inverters of drive below 4 in the chains that drive the named
+# output ports, up to the first cell that is neither
+proc weak_drivers {port_names} {
+    set block [ord::get_db_block]
+    set weak {}
+    foreach name $port_names {
+        set net [[$block findBTerm $name] getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {![regexp {^(BUF|INV)x(\d+)f?_ASAP7_75t_(R|L|SL)$} [$master getName] -> kind drive flavour]} break
+            if {$drive < 4 && ![string match hold* [$inst getName]]} {
+                lappend weak [list $inst [dict get {BUF BUFx4f INV INVx4} $kind]_ASAP7_75t_$flavour]
+            }
+            set net "NULL"
+            foreach term [$inst getITerms] {
+                if {[$term isInputSignal]} {
+                    set net [$term getNet]
+                }
+            }
+        }
+    }
+    return $weak
+}
+
+proc port_names {patterns {direction INPUT}} {
     set names {}
     foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[$bterm getIoType] ne "INPUT"} continue
+        if {[$bterm getIoType] ne $direction} continue
         foreach pattern $patterns {
             if {[string match $pattern [$bterm getName]]} {
                 lappend names [$bterm getName]
