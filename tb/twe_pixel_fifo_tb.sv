@@ -1,6 +1,6 @@
 `timescale 1ns/100fs
 
-// Pixel FIFO alone, reset with its write-side synchronizer released after the read side's
+// Pixel FIFO alone, reset with either side released late
 module twe_pixel_fifo_tb;
 
     localparam real CORE_PERIOD = 0.6896;
@@ -39,6 +39,7 @@ module twe_pixel_fifo_tb;
     real last_pixel_rise = 0.0;
     real write_phase_seen = 0.0;
     real read_phase_seen = 0.0;
+    real fifo_phase_seen = 0.0;
 
     function automatic void fail(string text);
         string line;
@@ -111,14 +112,18 @@ module twe_pixel_fifo_tb;
     // Read side, sampled half a cycle after each edge
     always @(negedge clk) begin
         logic [69:0] word;
-        if (rst_n && fifo_rst_n) begin
+        if (rst_n && !fifo_rst_n && out_valid !== 1'b0) begin
+            fail($sformatf("out_valid is %b while fifo_rst_n holds the read side", out_valid));
+        end else if (rst_n && fifo_rst_n) begin
             if (out_abort === 1'b1)
                 abort_seen = 1'b1;
             if (out_valid === 1'b1) begin
                 if (!beat_seen && !abort_seen)
                     fail("first beat after the reset came without out_abort before it");
                 beat_seen = 1'b1;
-                if (expected.size() == 0) begin
+                if (out_word[69:68] === 2'b10) begin
+                    fail($sformatf("word %h came out, sent while the port was in reset", out_word));
+                end else if (expected.size() == 0) begin
                     fail($sformatf("word %h came out with none sent since the release", out_word));
                 end else begin
                     word = expected.pop_front();
@@ -131,7 +136,7 @@ module twe_pixel_fifo_tb;
         end
     end
 
-    // Random beats while the pin is low, which must all be discarded
+    // Random beats while the port is in reset, which must all be discarded
     task automatic drive_in_reset(real length);
         real stop;
         stop = $realtime + length - 3.0 * pixel_period;
@@ -207,16 +212,13 @@ module twe_pixel_fifo_tb;
         pixel_valid = 1'b0;
     endtask
 
-    task automatic drain();
+    task automatic drain(string where);
         int waited;
-        string where;
         waited = 0;
         while (expected.size() > 0 && waited < 40) begin
             @(posedge clk);
             waited++;
         end
-        where = $sformatf("write side released %0.4f ns after a pixel edge, read side %0.4f ns before a core edge",
-                          write_phase_seen, read_phase_seen);
         if (expected.size() == BEATS) begin
             case_dead++;
             fail($sformatf("port dead, none of %0d beats came out (%s)", BEATS, where));
@@ -252,7 +254,84 @@ module twe_pixel_fifo_tb;
             foreach (read_phases[j]) begin
                 pulse_reset(write_phases[i], read_phases[j]);
                 send_beats();
-                drain();
+                drain($sformatf("write side released %0.4f ns after a pixel edge, read side %0.4f ns before a core edge",
+                                write_phase_seen, read_phase_seen));
+            end
+        $display("NOTE %s: %0d releases, %0d left the port dead", case_name, case_resets, case_dead);
+    endtask
+
+    // Whole FIFO reset, after which fifo_rst_n holds the read side for hold
+    // more pixel cycles while random beats keep coming. fifo_rst_n rises on a
+    // core falling edge, phase after a pixel edge.
+    // The reset lasts 36 core cycles or more, so that rst_n keeps its 32 even
+    // when it is released ahead of the pin.
+    task automatic hold_read_side(int hold, real phase, bit core_first);
+        real length;
+        real lead;
+        real delay;
+        real release_time;
+        length = 36.0 * CORE_PERIOD;
+        if (length < 16.0 * pixel_period)
+            length = 16.0 * pixel_period;
+        length = pixel_period * $ceil(length / pixel_period);
+        lead = length + real'(hold) * pixel_period + phase - CORE_PERIOD / 2.0;
+        delay = CORE_PERIOD * $ceil(lead / CORE_PERIOD) - lead;
+        align_pixel_clock(delay);
+        release_time = $realtime + length + real'(hold) * pixel_period + phase;
+
+        #(phase);
+        rst_n = 1'b0;
+        fifo_rst_n = 1'b0;
+        pixel_rst_n = 1'b0;
+        write_side_rst_n = 1'b0;
+        abort_seen = 1'b0;
+        beat_seen = 1'b0;
+        expected.delete();
+        fork
+            drive_in_reset(release_time - $realtime);
+        join_none
+
+        // Pin and core reset, in either order
+        // The forced write-side copy leaves out rst_n, so it is released here
+        // with whichever of the two comes last.
+        fork
+            begin
+                #(length);
+                pixel_rst_n = 1'b1;
+                write_side_rst_n = rst_n;
+            end
+            begin
+                #(core_first ? length - 4.0 * CORE_PERIOD : length + 2.0 * CORE_PERIOD);
+                @(negedge clk);
+                rst_n = 1'b1;
+                write_side_rst_n = pixel_rst_n;
+            end
+        join
+
+        // Read side
+        #(release_time - $realtime - CORE_PERIOD / 4.0);
+        @(negedge clk);
+        fifo_rst_n = 1'b1;
+        fifo_phase_seen = $realtime - last_pixel_rise;
+        resets++;
+        case_resets++;
+    endtask
+
+    task automatic read_side_sweep(real period);
+        static int holds [4] = '{20, 29, 44, 60};
+        real phases [$];
+        pixel_period = period;
+        skew = 0.0;
+        case_name = $sformatf("pixel %0.3f ns, read side held in reset", period);
+        case_dead = 0;
+        case_resets = 0;
+        phase_list(period, 4, phases);
+        foreach (phases[i])
+            foreach (holds[j]) begin
+                hold_read_side(holds[j], phases[i], (i + j) % 2 == 1);
+                send_beats();
+                drain($sformatf("fifo_rst_n released %0.4f ns after a pixel edge, %0d pixel cycles after the pin",
+                                fifo_phase_seen, holds[j]));
             end
         $display("NOTE %s: %0d releases, %0d left the port dead", case_name, case_resets, case_dead);
     endtask
@@ -274,12 +353,15 @@ module twe_pixel_fifo_tb;
         write_side_rst_n = 1'b1;
         $asserton;
         send_beats();
-        drain();
+        drain("power-on release");
 
         foreach (skews[i])
             sweep(1.111, skews[i]);
         foreach (skews[i])
             sweep(10.0, skews[i]);
+
+        read_side_sweep(1.111);
+        read_side_sweep(10.0);
 
         $display("%0d resets, %0d beats", resets, serial);
         if (errors == 0) begin
