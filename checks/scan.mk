@@ -74,7 +74,8 @@ scan-sim:
 # links swapped, and the gate ahead of one pix7_clk flop has its output
 # inverted. Only the golden comparison can see the gate, because the test and
 # reference runs share it. The check must report every required failure and
-# nothing outside the damaged chains.
+# nothing outside the damaged chains, apart from values captured from the two
+# swapped flops, which are wrong in whichever chain their readers sit.
 BAD_SCAN := $(SCAN)/bad
 
 scan-sim-bad:

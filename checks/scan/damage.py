@@ -51,6 +51,47 @@ def swap_gate(text, names):
     raise SystemExit("no flop on the chain has a gate of its own that can be swapped")
 
 
+OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
+
+
+def fanout_flops(text, names, levels=16):
+    """Flops whose D is reached from the outputs of the named flops through gates, up to a number of levels."""
+    loads = {}
+    outputs = {}
+    cells = {}
+    for match in STATEMENT.finditer(text):
+        name = match.group(2)
+        cells[name] = match.group(1)
+        for pin, value in PIN.findall(match.group(3)):
+            for net in re.split(r"[{},\s]+", value):
+                if not net:
+                    continue
+                if pin in OUTPUTS:
+                    outputs.setdefault(name, []).append(net)
+                else:
+                    loads.setdefault(net, []).append((name, pin))
+    found = set()
+    nets = [net for name in names for net in outputs.get(name, [])]
+    seen = set(nets)
+    for _ in range(levels):
+        following = []
+        for net in nets:
+            for name, pin in loads.get(net, []):
+                cell = cells[name]
+                if cell.startswith(("SDF", "DFF")):
+                    if pin == "D":
+                        found.add(name)
+                    continue
+                if cell.startswith("ICG") or name.startswith("u_partition"):
+                    continue
+                for out in outputs.get(name, []):
+                    if out not in seen:
+                        seen.add(out)
+                        following.append(out)
+        nets = following
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--top", required=True, help="top netlist")
@@ -102,6 +143,15 @@ def main():
         body = re.sub(r"\.SI\(\s*[^\s)]+\s*\)", f".SI({links[other]})", text[start:end])
         text = text[:start] + body + text[end:]
 
+    # Flops that capture from the two swapped ones hold wrong values after
+    # the capture pulse of their domain, whichever chain they are on.
+    chain_of = {}
+    with open(arguments.order) as handle:
+        for line in handle:
+            chain, _, _, name = line.split(maxsplit=3)
+            chain_of[name.strip()] = int(chain)
+    readers = sorted({chain_of[name] for name in fanout_flops(text, names.values()) if name in chain_of})
+
     # One gate of another function, which only the golden comparison sees
     text, gate = swap_gate(text, gate_flops)
 
@@ -121,8 +171,11 @@ def main():
         for chain in [arguments.chain, *copy_chains]:
             for kind in ("trace", "flush", "capture", "value"):
                 handle.write(f"allowed {kind} chain {chain}\n")
+        for chain in readers:
+            handle.write(f"allowed value chain {chain}\n")
     print(f"{copy} takes scan_en through scan_en_delay; chain {arguments.chain} swaps the links of "
-          f"{names[first]} and {names[second]}; chain {arguments.gate_chain} has gate {gate}")
+          f"{names[first]} and {names[second]}, which chains {readers} capture from; "
+          f"chain {arguments.gate_chain} has gate {gate}")
     return 0
 
 
