@@ -14,7 +14,8 @@ E2, and flat timing (B3, ``make flat-timing``) on run R12 meets hold in both
 modes at both corners, the worst +8.6 ps at FF. Later changes to the
 architecture are reviewed in the same way. Cases C1 to C6 came from a reading
 of the signed-off layout, its checks and its records, and their covers name
-runs of the R19 layout.
+runs of the R19 layout and later ones. Cases C8 and C9 are defects found in
+the RTL after R21.
 
 .. list-table::
    :header-rows: 1
@@ -241,10 +242,12 @@ runs of the R19 layout.
      - Each stays listed in the README and must stay positive in every later
        run. A margin that goes negative is fixed in the layout, not in the
        constraints.
-     - S15 (+3.9 ps hold in ``shift``) and S16; on R21 all three stay
-       positive: partition hold in ``shift`` +3.9 ps (S22), top setup
-       +2.1 ps at SS and hold +2.3 ps at FF (S23), ``pix6_rst_n`` recovery
-       +14.3 ps in flat timing (O4)
+     - S15 (+3.9 ps hold in ``shift``) and S16; on R22 all three stay
+       positive: partition hold in ``shift`` +3.9 ps (S24), top setup
+       +5.0 ps at SS and hold +6.9 ps at FF (S25), ``pixN_rst_n`` recovery
+       +19.4 ps in sign-off (S25) and +20.0 ps in flat timing (O5). The
+       first layout of the current RTL missed the recovery by 25 ps (run
+       N1), and the clock tree's buffer list mended it in the layout (E26)
    * - C5
      - The routed spine does not keep the budgets that the partition was
        signed off to: 554 pin misses, the worst -73.8 ps on a north
@@ -262,9 +265,10 @@ runs of the R19 layout.
        (``flow/top/groute_clock.tcl``, ``PARTITION_MODEL=routing``). Runs E12
        to E16 and E17 to E22 are the ways that did not serve.
      - ``make handoff-budgets`` passes on R20, worst margin +23.7 ps (run
-       E23), and on R21, +9.7 ps, in the clean ``make signoff`` at 4fa47f2
-       (S22 and S23); it fails on R19 (248 misses against the split). Flat
-       timing of R20 and R21 meets in both modes at both corners (E23, O4)
+       E23), on R21, +9.7 ps (S22 and S23), and on R22, +21.8 ps, in the
+       clean ``make signoff`` at b5fd34d (S24, S25, O5); it fails on R19
+       (248 misses against the split). Flat timing of R20, R21 and R22 meets
+       in both modes at both corners (E23, O4, O5)
    * - C6
      - Five mutants survive the testbench: partition 8, 26 and 92 (S15) and
        top 2 and 90 (S14).
@@ -289,14 +293,46 @@ runs of the R19 layout.
        (``flow/top/scan_ends.tcl``). Choosing the ends at the tree stage
        instead changed every later repair (run E25, -93.4 ps).
      - S23 (clean ``make signoff`` at 4fa47f2): ``clocks`` passes, 58 of 58
-       items, worst port register 23.5 ps from the mean
+       items, worst port register 23.5 ps from the mean; on R22, where the
+       step moved three ends, S25 passes it with 20.4 ps
+   * - C8
+     - A COMMIT made once PORT_STATE_q shows a frame open can reach that
+       frame: the address unit copies the context only when the frame start
+       reaches it, behind the tiles still in the lanes or a memory stall, up
+       to a tile row of 2,048-pixel lines later, and nothing at the ports
+       shows when.
+     - high
+     - Fixed in commit 64e77d7. Each address unit keeps a pending bit for
+       each context, set by a COMMIT and cleared when a frame takes the set,
+       read as COMMIT_PENDING (spine 0x0F). The interface specification
+       (Spine registers) and the integration notes (Programming a context)
+       give the procedure: one COMMIT for every frame, made once its frame
+       has started and its bit reads 0.
+     - ``+test=frames`` (no stall, and under an AXI stall) and
+       ``+test=commands``; both fail on the RTL before the fix and pass in
+       S24 and S25
+   * - C9
+     - A pixel FIFO can stay closed after its reset: its write side waited
+       for an acknowledge seen low after its own release, which never came
+       when the read side went live first (pixel periods over about two core
+       periods, or a write-side release about 268 ps late at 900 MHz).
+     - high
+     - Fixed in commit 64e77d7. The write side opens on the first
+       acknowledge after its release; the reset's minimum length and the
+       one-period bound on its path to the read side keep an acknowledge
+       from before the reset out of the synchronizer. Pixel clocks of 1,111
+       to 10,000 ps are allowed.
+     - ``+test=resets`` (pixel resets alone at 1.40 to 10 ns) and ``make
+       bench-fifo`` (write side released up to 689 ps late, and the read
+       side held in reset, 1,712 resets); both fail on the RTL before the
+       fix, and ``+test=resets`` passes in S24 and S25
 
 Mutants that no test can kill
 -----------------------------
 
-Four mutants of the last sign-off runs survive every testbench run, and no
+Five mutants of the last sign-off runs survive every testbench run, and no
 input sequence that the interface specification allows tells them from the
-design. A fifth (partition mutant 8) is killed only by the partition
+design at the chip's ports. A fifth (partition mutant 8) is killed only by the partition
 testbench, because the spine's reset order hides it from the top. Each case
 below gives the change, what it would take to see it, and why the ports never
 show it.
@@ -369,6 +405,22 @@ show it.
        which a strip half frees, and with it which arriving line is dropped.
        The specification leaves that choice to the block's timing, as it does
        for refused frames, so no test written from it can tell the two.
+   * - top 23 (``g_port[5].u_fifo.u_acknowledge_sync.sync_out`` stuck at 1)
+     - the pixel FIFO's write side opens at the first pixel edge after its
+       own release, without waiting for the read side
+     - Seen only if the write side moves its pointer before the read side is
+       live. Its first beat moves the pointer at the fifth pixel edge after
+       the release reaches its synchronizer, at least 4.4 ns later at
+       900 MHz. The read side is released by the same pin, or by the core
+       reset's registered copy, over paths bounded to one core period, and
+       it is live at the third core edge after its reset input rises, so at
+       most 2.8 ns after the pixel reset's release and 2.1 ns after the
+       copy's. The read side is
+       therefore live first at every allowed pixel clock period, and the
+       FIFO behaves as the design. The FIFO testbench (``make
+       bench-fifo``), which holds the read side in reset through the FIFO's
+       own reset input, loses beats or leaves the port dead in 104 of 112
+       releases with this change.
 
 To back the arguments, mutants 92, 2 and 90 were built by hand into a copy of
 the RTL, each next to an unmutated copy of the state it changes, and mutant 26

@@ -228,25 +228,25 @@ each chain is clocked by one clock only.
 =============  ==================================  ======  ===================
 scan ports     clock                               chains  flops a chain
 =============  ==================================  ======  ===================
-0 to 3         ``clk``                             4       8,045 (port 3: 8,043)
-4 to 11        ``pix0_clk`` to ``pix7_clk``, one   8       643
+0 to 3         ``clk``                             4       8,053 (port 3: 8,052)
+4 to 11        ``pix0_clk`` to ``pix7_clk``, one   8       642
                each in order
 12 to 43       ``clk``, partition copy k on ports  32      2,353 (every eighth:
                12 + 8k to 19 + 8k                          2,350)
 =============  ==================================  ======  ===================
 
-That is 107,462 flops on ``clk`` and 643 in each pixel domain, 112,606 in all.
+That is 107,495 flops on ``clk`` and 642 in each pixel domain, 112,631 in all.
 The scan flops have only an inverted output, so every chain inverts at each
 flop. The 34 flops of the reset synchronizers are on no chain, and no chain
 starts or ends on a synchronizer's first stage or, at the top's own scan
 ports, on a spine register next to the partition pins, whose clock the
-top's flow moves up the tree on purpose (R21).
+top's flow moves up the tree on purpose.
 
 For shift, ``scan_en`` and ``test_mode`` are high, ``rst_n`` and every
 ``pixN_rst_n`` are held high, and all nine clocks run together at 100 MHz.
 With ``test_mode`` high the raw reset pins reach the registers, so a reset
-pulse would clear the chains. The longest chain has 8,045 flops, so a load or
-unload takes 8,045 shift cycles (80.5 us).
+pulse would clear the chains. The longest chain has 8,053 flops, so a load or
+unload takes 8,053 shift cycles (80.5 us).
 
 For capture, ``scan_en`` is low and ``test_mode`` stays high. In each capture
 cycle the tester pulses exactly one of the nine clocks and holds the others
@@ -298,7 +298,10 @@ can be tighter than the layout on those paths.
 
 The Liberty views of both levels and the flat timing are estimates, because
 they come from timing that reads a typical-only SRAM view scaled by 10% at SS
-and FF (plan, section Clocks, modes and resets).
+and FF (plan, section Clocks, modes and resets). In the partition's sign-off of
+R22 (run S24), the worst path that ends at an SRAM pin has +52.3 ps of setup
+at SS and +16.7 ps of hold at FF, and the worst path from an SRAM output that
+its per-endpoint table lists has +62.3 ps and +176.1 ps.
 
 Partition budgets
 -----------------
@@ -315,15 +318,14 @@ share.
 =================  ===========  ==================  ==================
 instance           orientation  latency at SS (ps)  latency at FF (ps)
 =================  ===========  ==================  ==================
-``u_partition0``   R0           197.4 to 224.8      137.6 to 156.3
-``u_partition1``   R0           187.1 to 213.4      126.6 to 144.0
-``u_partition2``   MY           198.5 to 226.1      138.6 to 157.5
-``u_partition3``   MY           188.8 to 215.3      128.0 to 145.6
+``u_partition0``   R0           167.5 to 191.1      107.3 to 122.1
+``u_partition1``   R0           158.0 to 180.6      98.3 to 112.2
+``u_partition2``   MY           167.5 to 191.1      107.3 to 122.1
+``u_partition3``   MY           157.7 to 180.2      98.0 to 111.9
 =================  ===========  ==================  ==================
 
-The latencies are those of R21 (run O4), within 0.1 ps of R20's (run E23;
-R19's were 2 to 3 ps shorter). The
-partition's own insertion from its ``clk`` pin is 282.0 ps (mean) to
+The latencies are those of R22 (run O5). Its clock trees are built from BUFx8
+up, and they are about 30 ps shorter than R21's. The partition's own insertion from its ``clk`` pin is 282.0 ps (mean) to
 329.6 ps (latest) at SS and 170.6 to 202.3 ps at FF.
 
 The partition's budgets are 330 ps each way in ``func`` and 2.0 ns in
@@ -354,33 +356,27 @@ FF (the sign-off's timing checks alone on R13, runs E12 to E16; the whole runs a
 Both are estimates, because the partition's timing reads a typical-only SRAM
 view scaled by 10% (section Hand-off views).
 
-The routed spine of R20 keeps every budget of every copy at SS and FF in
+The routed spine of R22 keeps every budget of every copy at SS and FF in
 both modes, in both orientations: the hand-off budget check passes with a
-worst margin of +23.7 ps (``u_partition2/beat_data[147]``, output maximum at
-SS; run E23). R21, which is R20 with three scan chain ends moved on the
-routed layout, keeps them too, with a worst margin of +9.7 ps
-(``u_partition1/in1_data[57]``, input maximum at SS; run O4 and the clean
-``make signoff`` at commit 4fa47f2). R19 did not: against the split it missed 248 pins (worst
--68.8 ps on ``u_partition1/in1_data[61]``), the pixel inputs of the north
-copies on their maximum and the ``beat_`` outputs of every copy on their
-minimum, because the spine's pixel pin words of the north copies were
-clocked about 95 ps after the partition's reference and 322 ps of weak drive
-and wire away from the pins, and the ``beat_`` capture registers after that
-reference (runs E12 to E16).
+worst margin of +21.8 ps (``u_partition1/in0_data[47]``, input maximum at SS;
+run O5, in the clean ``make signoff`` at commit b5fd34d). R19 did not: against
+the split it missed 248 pins (worst -68.8 ps on ``u_partition1/in1_data[61]``),
+the pixel inputs of the north copies on their maximum and the ``beat_``
+outputs of every copy on their minimum, because the spine's pixel pin words of
+the north copies were clocked about 95 ps after the partition's reference and
+322 ps of weak drive and wire away from the pins, and the ``beat_`` capture
+registers after that reference (runs E12 to E16).
 
-R20 keeps R19's placement and tree. On the global routes each spine register
-group next to the partition pins whose pins miss their window (by the check's
+On the global routes each spine register group next to the partition pins whose pins miss their window (by the check's
 own reckoning) moves its clock gate up the tree, on a buffer of its own, by
 what it needs and at most 100 ps; the hold of the paths that the moved groups
 launch is mended at once; and the stages on the routes repair against a
 budget model of the partition, a copy of its views whose boundary arcs say
 what the budgets promise (``flow/top/groute_clock.tcl``,
-``flow/top/budget_model.py``, ``PARTITION_MODEL=routing``). The beat captures
-come 48 to 57 ps earlier and the north pixel pin words 37 to 58 ps earlier
-than in R19. The cost is skew on purpose: the chip's skew across levels is
-103.6 ps at SS against the limit of 120 ps (73.8 ps in R19), and hold buffers
-are 5.11% of the top's cell area (3.41%). Runs E17 to E22 are the ways that
-did not serve (runs, E17 to E23).
+``flow/top/budget_model.py``, ``PARTITION_MODEL=routing``). The cost is skew on purpose: the chip's skew across
+levels is 90.5 ps at SS against the limit of 120 ps in R22 (O5; 73.8 ps in
+R19, which had no moves), and hold buffers are 5.15% of the top's cell area.
+Runs E17 to E22 are the ways that did not serve (runs, E17 to E23).
 
 The README's table of targets against measured results states how far the
 design is signed off.
@@ -395,36 +391,38 @@ views).
 
 * ``pixN_rst_n`` keeps the pixel port budget of 445 ps, counted from the mean
   pixel clock arrival, and its crossing into the core domain has one core
-  period from the same reference. That leaves 19.3 ps in the sign-off of R19
-  (S14) and 14.3 ps in the flat timing of R20 (O3), and the margin depends on
-  the pixel trees staying near their 160 to 205 ps of insertion.
-* The top's setup margin is thin: +11.0 ps at SS in S14, S16 and the release
-  run S18 (R19), +8.6 ps in the flat timing of R20 (O3), from a writer's
-  receive FIFO into its AXI manager, with ``rsp_ready`` close behind, and
-  +5.8 ps in the flat timing of R21 (O4), inside writer 0's AXI manager on a
-  path whose capture register is clocked 92 ps before its launch register. The routed ECO that closed the port paths moved
-  hold buffers to SLVT and strengthened buffers by rule, so any change of the
-  spine's placement has to run it again; runs E12 to E16 lost them with new
-  placements.
-* The spine's static IR drop, 1.96% (S18, R19), is close to its 2% share.
-* The top's sign-off of R20 (S21) failed ``clocks`` on two scan chain ends
-  inside moved beat capture groups. R21 moves the chain ends on the routed
-  layout (commit 77623ec), and the clean ``make signoff`` of R21 at commit
-  4fa47f2 passes at both levels (S22, S23). Its top margins are thin: setup
-  +2.1 ps at SS on a clock gate's enable in writer 0, hold +2.3 ps at FF on
-  the new scan input link of chain 1 (flat timing +5.8 and +6.2 ps, O4).
-* R20's skew on purpose at the partition pins, which R21 keeps, takes the
-  chip's skew across levels to 103.6 ps at SS against 120 ps (O3; 103.7 ps
-  in R21, O4; R19 73.8 ps), and the top's hold buffers to 5.11% of its cell
-  area against 7%.
-* The partition's hold in ``shift`` is +3.9 ps at FF in S13, S17 and S19,
-  inside the 4 to 6 ps by which flat hold inside a block can read worse. With
-  the budgets split by group its setup is +5.3 ps at SS (S19). The flat timing of the
-  whole chip in ``shift`` finds no hold path under +8.6 ps.
-* Four mutants survive that no input allowed by the interface specification
-  tells from the design: partition 26 and 92 (S15), top 2 and 90 (S14). The
-  review table gives the argument for each (case C6). Partition mutant 8 is
-  killed by the partition testbench (run M1).
+  period from the same reference. That leaves +19.4 ps in the sign-off of R22
+  (S25) and +20.0 ps in its flat timing (O5), with pixel trees of 165 to
+  220 ps of insertion. The first layout of the current RTL (run N1) made them
+  up to 257 ps deep and missed by 25 ps; the tree's buffer list, BUFx8 and
+  up, keeps them short.
+* The top's margins are thin: setup +5.0 ps at SS (a writer's receive FIFO
+  into its AXI manager's write data) and hold +6.9 ps at FF (``cmd_data[10]``
+  into the command word) in S25, +8.0 and +6.8 ps in the flat timing (O5). The
+  routed-layout fix stage strengthens weak buffers on the north-edge port
+  paths by rule (2,535 cells in R22) and moves hold buffers to SLVT, so any
+  change of the spine's placement has to run it again, and a new placement can
+  lose the port paths (runs E12 to E16, N1 and E26).
+* The spine's static IR drop, 1.96% (S25), is close to its 2% share.
+* The chain-end step picks the nearest flop of a chain as its new end without
+  looking at its clock arrival; in R22 it moved three ends, and the worst clk
+  port register is 20.4 ps from the mean at FF against 34.48 ps (S25).
+* R22's skew on purpose at the partition pins takes the chip's skew across
+  levels to 90.5 ps at SS against 120 ps (O5; R19 73.8 ps), and the top's
+  hold buffers to 5.15% of its cell area against 7%.
+* The partition's hold in ``shift`` is +3.9 ps at FF in S13, S17, S19 and
+  S24, inside the 4 to 6 ps by which flat hold inside a block can read worse.
+  With the budgets split by group its setup is +5.3 ps at SS (S19, S24). The
+  flat timing of the whole chip in ``shift`` finds no hold path under +6.8 ps.
+* Five mutants survive that no input allowed by the interface specification
+  tells from the design at the chip's ports: partition 26 and 92, top 2, 23
+  and 90 (S24, S25). The review table gives the argument for each (case C6
+  and the section on mutants). Top mutant 23 is caught by the FIFO bench
+  (``make bench-fifo``), and partition mutant 8 by the partition testbench
+  (run M1).
+* COMMIT_PENDING shows that a frame has taken its set only when a set was
+  pending as the frame opened, so software must commit once for every frame
+  (section Programming a context).
 * Equivalence at the top runs with the control rule off, so glitches and clock
   crossings are not proved there. Scan and ``test_mode`` are held off on both
   levels.

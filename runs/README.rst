@@ -681,3 +681,83 @@ produce the figure.
      - -
      - 19 passed, 0 failed, 3,670 s; flow gate 32 of 32 at each level; its build gave R21's DEF and netlists of both levels byte for byte
      - `clean make signoff of R21 <s22_signoff.rst>`_
+   * - N1
+     - top
+     - the flow of R21 on the spine of commit 64e77d7 (COMMIT_PENDING, pixel FIFO handshake); every spine cell placed anew
+     - -25.0 (final); sign-off slack check -22.9 (recovery), shift -30.6
+     - -119.5
+     - +13.3 (FF)
+     - 0
+     - -
+     - 109,122 cells; hold buffers 6.39%; pixel trees up to ten levels, 173 to 246 ps at the tree stage
+     - `repairs and R22 <r22_repairs.rst>`_
+   * - E26
+     - top
+     - N1 with the clock trees built from BUFx8, BUFx12f and BUFx16f
+     - -62.1 (final); -72.4 after the routed repair
+     - -549.0
+     - +6.5 (FF)
+     - 0
+     - -
+     - 103,271 cells; hold buffers 5.18%; pixel trees 147 to 213 ps; AXI address outputs behind BUFx2 slew buffers
+     - `repairs and R22 <r22_repairs.rst>`_
+   * - E27
+     - top
+     - E26 with the buffer chains that drive the north-edge outputs brought up to a drive of 4 on the routed layout (1,889 cells)
+     - +8.0 (final); sign-off slack check +5.0
+     - 0
+     - +7.1 (FF); sign-off +6.9
+     - 0
+     - 0
+     - hold buffers 5.15%, SLVT 7.3%; sign-off slack 48 of 48, port registers within 14.8 ps of the mean (own reading)
+     - `repairs and R22 <r22_repairs.rst>`_
+   * - R22
+     - top
+     - E27's flow at commit b5fd34d, built by the clean ``make signoff`` below; GDS and picture from that build
+     - +8.0 (FF +110.8)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 103,271 cells; E27's final DEF and netlist byte for byte; three chain ends moved, 2,535 buffers strengthened
+     - `repairs and R22 <r22_repairs.rst>`_
+   * - S24
+     - partition
+     - whole run at b5fd34d inside one clean ``make signoff`` (empty build), --record, -j 6, beside the top's flow
+     - +5.3 (func SS)
+     - 0
+     - +3.9 (shift FF)
+     - -
+     - 0 (drc pass)
+     - SIGNOFF PASS, 28 checks, outline goal included; SRAM-pin paths +52.3 setup, +16.7 hold; 3,338 s
+     - `clean make signoff of R22 <s24_signoff.rst>`_
+   * - S25
+     - top
+     - whole run of R22 at b5fd34d in the same ``make signoff``, after S24, own checks and hand-off beside it
+     - +5.0 (func SS)
+     - 0
+     - +6.9 (FF)
+     - -
+     - 0 (drc pass)
+     - SIGNOFF PASS, 29 checks, clocks and levels included; port skew 20.4 ps; IR 1.96%; survivors 2, 23, 90; 8,345 s; whole make signoff 11,911 s
+     - `clean make signoff of R22 <s24_signoff.rst>`_
+   * - O5
+     - both
+     - own checks and hand-off of R22 in the same ``make signoff``
+     - flat +8.0
+     - 0
+     - flat +6.8 (FF)
+     - -
+     - -
+     - own checks pass; hand-off budgets PASS (worst +21.8); chip skew 90.5 ps at SS
+     - `clean make signoff of R22 <s24_signoff.rst>`_
+   * - CI3
+     - both
+     - .ci/run at commit fc8e651 in a fresh worktree with an empty build folder and HOME unset, beside S25
+     - flow as R22
+     - -
+     - -
+     - -
+     - -
+     - 19 passed, 1 failed: scan-sim-bad found value chain 0 beyond its damage; mended in 2f4372e
+     - `clean make signoff of R22 <s24_signoff.rst>`_
