@@ -78,7 +78,7 @@ SLVT cells                  12.0%           7.8%            7.3%
 Sign-off's slack check on E27 passed all 48 items: setup +5.0 ps at SS and
 hold +6.9 ps at FF in func, shift setup +72.5 ps at SS and hold +6.9 ps at FF.
 Its run was stopped in the constraint audit, so its ``clocks`` check did not
-report. In the project's own reading of the routed layout (laypnr on the
+report. In the project's own reading of the routed layout (the layout tool on the
 extracted database, at SS, with the arrival procedure of the constraints), the
 worst clk port register was 14.8 ps from the mean (``axi0_awaddr[26]``, 1,462
 port registers), and the worst pixel port register 8.1 ps (``pix5_data[15]``).
