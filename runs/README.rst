@@ -761,3 +761,13 @@ produce the figure.
      - -
      - 19 passed, 1 failed: scan-sim-bad found value chain 0 beyond its damage; mended in 2f4372e
      - `clean make signoff of R22 <s24_signoff.rst>`_
+   * - CI4
+     - both
+     - .ci/run at commit 2f4372e in a fresh worktree with an empty build folder and HOME unset, beside the end of S25
+     - flow as R22
+     - -
+     - -
+     - -
+     - -
+     - 20 passed, 0 failed, 4,738 s; flow gate 32 of 32 at each level; its build gave R22's DEF and netlists byte for byte
+     - `clean make signoff of R22 <s24_signoff.rst>`_

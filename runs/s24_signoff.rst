@@ -169,6 +169,9 @@ at the clk capture pulse. Commit 2f4372e lets the damaged run fail on the
 chains of those readers too, and ``make scan-sim-bad`` on CI3's build then
 failed as expected, on the damaged chains and chain 0 alone.
 
-A whole ``.ci/run`` at commit 2f4372e (CI4), in a fresh worktree with an
-empty build folder and ``HOME`` unset, started at 14:01 UTC beside the end of
-S25; it had not ended when this record was written.
+``.ci/run`` at commit 2f4372e (CI4), in a fresh worktree with an empty build
+folder and ``HOME`` unset, beside the last 42 minutes of S25: ``20 passed,
+0 failed`` in 4,738 s, the flow gate passing 32 of 32 items at each level
+(top hold +6.8 ps at FF, the flow's own reading). Its build of both levels
+gave the same final DEF and netlists as the ``make signoff`` run above, byte
+for byte.
